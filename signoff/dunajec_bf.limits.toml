@@ -111,3 +111,10 @@ max = 4.0
 [[goal]]
 figure = "bench_lag_updates_per_word"
 min = 256
+
+# OUTLINE
+# set at RTL freeze: the 2600.64 x 2177.28 um die that 62% starting
+# utilization gives at 1.2:1 (core 2540.16 x 2116.80 um plus the ring margin)
+[[goal]]
+figure = "die_area_um2"
+max = 5663000
