@@ -46,11 +46,4 @@ set_input_delay -clock sample -min 2.0 [get_ports {smp_data[*] smp_epoch}]
 
 source constraints/functional.sdc
 
-# SCAN PORTS
-# A budget on the scan clock, so that placement keeps the chain ends near
-# their pins and the shift paths get hold repair.
-set scan_arrival [at_mean_arrival scan]
-set_input_delay {*}$scan_arrival -max 8.0 [get_ports {scan_in[*] scan_en}]
-set_input_delay {*}$scan_arrival -min 0.0 [get_ports {scan_in[*] scan_en}]
-set_output_delay {*}$scan_arrival -max 8.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$scan_arrival -min 0.0 [get_ports {scan_out[*]}]
+source constraints/scan_ports.sdc

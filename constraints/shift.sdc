@@ -20,10 +20,9 @@ set_case_analysis 0 [get_ports {ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 
 source constraints/common.sdc
 
-# SCAN PORTS
-# The specification gives the tester no budget at the pins, so the paths to
-# and from them are bounded like the other asynchronous paths, and so are
-# the functional outputs, which the tester only observes.
-set_max_delay 6.0 -from [get_ports {scan_in[*]}]
-set_max_delay 6.0 -to [get_ports {scan_out[*]}]
-set_max_delay 6.0 -to [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
+source constraints/scan_ports.sdc
+
+# FUNCTIONAL OUTPUTS
+# The tester strobes them with scan_out.
+set_output_delay -clock scan -min 5.0 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
+set_output_delay -clock scan -max 7.0 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]

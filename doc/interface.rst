@@ -202,6 +202,27 @@ Register access pending at rst_core_n       Ends with ERROR. It is not carried o
                                             the release.
 ==========================================  ==================================================
 
+Scan test
+---------
+
+Scan test uses ``clk_scan`` on all three clock trees, with ``scan_mode`` held high for
+the whole test and ``clk_core``, ``clk_smp`` and ``clk_fab`` stopped. The tester times
+the scan pins against the rising edge of ``clk_scan`` at the block's pin:
+
+=========================================  ==============================================
+item                                       timing
+=========================================  ==============================================
+``clk_scan``                               40 ns period (25 MHz), high for 20 ns
+``scan_in[7:0]``, ``scan_en``              change 8 to 12 ns after the rising edge
+``scan_out[7:0]`` and every other output   strobed 34 ns after the rising edge, with
+                                           1 ns of setup and 1 ns of hold
+=========================================  ==============================================
+
+Each chain shifts on the rising edge of ``clk_scan``, so ``scan_out`` takes the next
+bit of each chain a few nanoseconds after every rising edge and holds it until the
+next one. The test entry sequence and the chains are described in the integration
+notes.
+
 Host sequences
 --------------
 

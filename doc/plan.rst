@@ -536,3 +536,28 @@ at the kit's fan-out limit of 8, and the builder reaches the clock gates (378 in
 design) about 0.9 ns before their last registers, so the ungated branches are built as deep as the
 gated ones. The W path is 0.61 ns shorter (2.35 ns). Sample and fabric
 trees stay local to their edges (2.7 ns insertion, 0.5 ns skew).
+
+Scan pin timing
+~~~~~~~~~~~~~~~
+
+The tester's timing at the scan pins (interface specification, "Scan test") is set
+from the scan tree's insertion, which is at most the core limit of 3.0 ns at the slow
+corner and about 1 ns at the fast one. We time the pins against the edge at the pin,
+as the tester sees it, and not against the mean arrival at the registers:
+
+* Inputs change 8 to 12 ns after the rising edge. The earliest change comes at least
+  5 ns after the edge has reached any chain's first flop, so hold at the chain heads
+  needs no delay cells at any corner. The latest change leaves 28 ns, less the
+  insertion at the capturing flop and the 1.2 ns setup uncertainty, for the path to
+  the first flop.
+* Outputs are strobed at 34 ns with 1 ns of setup and hold. The bit launched by an
+  edge must be valid at the pin by 33 ns, which is an output delay of 7.0 ns before
+  the next edge. It must stay until 35 ns, 5.0 ns before the next edge, which is
+  the minimum output delay. The next bit is launched at 40 ns, so it never comes
+  that early.
+  Launch, tree and the path to the pin take about 5 ns at the slow corner, so the
+  setup margin is about 25 ns.
+
+The flow's constraints and the ``shift`` mode both carry these figures
+(constraints/scan_ports.sdc). The functional outputs are strobed with ``scan_out``
+in ``shift``, since the tester reads every pin at the same time.

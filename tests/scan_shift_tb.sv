@@ -6,6 +6,8 @@ module scan_shift_tb;
   localparam int CHAINS = 8;
   localparam realtime SCAN_PERIOD = 40.0;
   localparam int RANDOM_BITS = 256;
+  localparam realtime INPUT_CHANGE = 10.0;   // tester drives 8 to 12 ns after the rising edge
+  localparam realtime OUTPUT_STROBE = 34.0;
 
   logic         clk_core = 1'b0;
   logic         rst_core_n = 1'b1;
@@ -91,8 +93,9 @@ module scan_shift_tb;
   endfunction
 
   // SHIFT AND COMPARE
-  // Each cycle samples scan_out and then drives scan_in at the falling edge,
-  // so the bit driven at cycle k must appear at cycle k + length.
+  // Each cycle drives scan_in and strobes scan_out at the tester's times after
+  // the rising edge, so the bit driven at cycle k must be strobed at cycle
+  // k + length.
   logic sent [CHAINS][$];
   int checked [CHAINS] = '{default: 0};
   int errors [CHAINS] = '{default: 0};
@@ -102,11 +105,17 @@ module scan_shift_tb;
     logic expected;
     logic seen;
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      @(negedge clk_scan);
+      @(posedge clk_scan);
+      #(INPUT_CHANGE);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        scan_in[chain] = pattern_bit(kind, chain, cycle);
+        sent[chain].push_back(scan_in[chain]);
+      end
+      #(OUTPUT_STROBE - INPUT_CHANGE);
       for (int chain = 0; chain < CHAINS; chain++) begin
         seen = scan_out[chain];
-        if (sent[chain].size() >= length[chain]) begin
-          expected = sent[chain][sent[chain].size() - length[chain]];
+        if (sent[chain].size() > length[chain]) begin
+          expected = sent[chain][sent[chain].size() - 1 - length[chain]];
           if (bad_case == "flip" && chain == 5 && checked[chain] == 1000) expected = !expected;
           if (expected !== 1'bx) begin
             checked[chain]++;
@@ -117,8 +126,6 @@ module scan_shift_tb;
             end
           end
         end
-        scan_in[chain] = pattern_bit(kind, chain, cycle);
-        sent[chain].push_back(scan_in[chain]);
       end
     end
   endtask
@@ -162,6 +169,8 @@ module scan_shift_tb;
     #1;
     started = $realtime;
     enter_test_mode();
+    @(posedge clk_scan);
+    #(INPUT_CHANGE);
     scan_en = 1'b1;
 
     // Alternating bits fill every chain, a marker follows
@@ -176,6 +185,8 @@ module scan_shift_tb;
     shift(HOLE, RANDOM_BITS);
     shift(ZEROS, longest);
 
+    @(posedge clk_scan);
+    #(INPUT_CHANGE);
     scan_en = 1'b0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("chain %0d: length %0d, %0d bits checked, %0d wrong", chain, length[chain], checked[chain], errors[chain]);
