@@ -136,12 +136,24 @@ foreach inst [$block getInsts] {
 }
 set_cts_config -skip_nets $corner_nets
 
+# DIVIDER PATH
+# core_n passes the clock pin's register buffer, the divider and its buffer
+# ahead of the rate mux, 0.61 ns more than core_w. Drive 2 on the divider and
+# drive 8 on both buffers took 0.07 ns off at this stage; the cells' own
+# delays are the rest.
+replace_cell [get_cells {u_clock_reset.divider_q$_DFF_PN0_}] sg13g2_dfrbpq_2
+unset_dont_touch [get_cells u_clock_reset.u_divider_buffer.u_cell]
+replace_cell [get_cells u_clock_reset.u_divider_buffer.u_cell] sg13g2_buf_8
+
 # The mux gates are NAND2 cells of drive 2 by design, and the divider's
 # buffer carries the generated clock, so no step may size them.
 set_dont_touch [get_cells {u_clock_reset.u_rate_mux.u_gate_* u_clock_reset.u_scan_mux.u_gate_* u_clock_reset.u_divider_buffer.u_cell}]
+
+# Buffers of drive 2 and 4 took 0.21 ns a stage on the latest core_n path,
+# against 0.12 to 0.14 ns for drive 8 and 16, and the gated branches set how
+# deep the others are built.
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-  {*}$::env(PNR_CTS_ARGS)
+clock_tree_synthesis -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 {*}$::env(PNR_CTS_ARGS)
 
 # CLOCK PIN REGISTERS
 # The divider and the rate mux enable flop hang on the clock pin's own net,
@@ -156,8 +168,9 @@ foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
   }
 }
 lassign [[$block findInst u_clock_reset.u_divider_buffer.u_cell] getLocation] x y
-insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $register_pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $register_pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
   -buffer_name clk_core_register_buffer -net_name clk_core_registers
+set_dont_touch [get_cells {u_clock_reset.divider_q$_DFF_PN0_}]
 foreach inst [$block getInsts] {
   if {[string match clk_core_register_buffer* [$inst getName]]} {
     [$block findGroup clock_corner] addInst $inst
