@@ -40,6 +40,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the layout flow"
 
+# SCAN PORTS
+# the tester's timing at the pins in shift, against the rising edge of clk_scan
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [8.0, 12.0]
+against = "pin"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [5.0, 7.0]
+against = "pin"
+
+# the tester strobes the functional outputs with scan_out
+[[timing.port]]
+name = "ahb_hr*"
+modes = ["shift"]
+output_ns = [5.0, 7.0]
+against = "pin"
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [5.0, 7.0]
+against = "pin"
+
 # STRUCTURE
 [[allow]]
 what = "latch"
