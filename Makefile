@@ -35,7 +35,7 @@ RTL_FILES  = $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json,sys; pri
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .PHONY: all check unit-test synth synth-units floorplan place congestion picture early check-floorplan check-floorplan-bad clock-reset-test \
-        clock-tree route eco final gds layout-picture clock-insertion clock-insertion-bad routed-checks equiv signoff ci FORCE
+        clock-tree route eco final gds layout-picture clock-insertion clock-insertion-bad routed-checks equiv signoff release ci FORCE
 all: place
 
 # CONTENT STAMPS
@@ -214,9 +214,16 @@ equiv: $(B)/final.odb
 # SIGN-OFF AND CI
 # The whole sign-off command, then the project's own checks of the routed
 # design; either failing fails the target, and both always run.
+# SIGNOFF_FLAGS takes sign-off's own options, such as --record or -j N.
+SIGNOFF_FLAGS ?=
+
 signoff: $(B)/final.odb $(B)/final.gds
-	@mkdir -p $(S); signoff run signoff/$(TOP).toml -D flow=$(B) --out $(S)/full | tee $(S)/full.txt; status=$${PIPESTATUS[0]}; \
-	  scripts/check.sh own || status=1; exit $$status
+	@mkdir -p $(S); signoff run signoff/$(TOP).toml -D flow=$(B) $(SIGNOFF_FLAGS) --out $(S)/full | tee $(S)/full.txt; \
+	  status=$${PIPESTATUS[0]}; scripts/check.sh own || status=1; exit $$status
+
+release: $(B)/final.odb $(B)/final.gds
+	@mkdir -p $(S); signoff run signoff/$(TOP).toml -D flow=$(B) --release $(SIGNOFF_FLAGS) --out $(S)/release \
+	  | tee $(S)/release.txt; exit $${PIPESTATUS[0]}
 
 # The equivalence check runs on the netlist that the checks above judged.
 ci: $(B)/placed.ok check-floorplan routed-checks
