@@ -156,6 +156,135 @@ $(B)/final.gds: $(B)/final.odb flow/stream_gds.py
 
 gds: $(B)/final.gds
 
+# HAND-OFF VIEWS
+# What chip integration receives, written from the final database into
+# $(V): the GDS, the LEF abstract, the netlist with and without supplies,
+# SPEF and Liberty models at three corners, a standalone SDC for each mode
+# and the pin order. Each view is then read back by the tool that takes it.
+.PHONY: views views-bad
+V            := build/views
+VIEW_MODES   := wide narrow shift
+MODEL_MODES  := wide narrow
+VIEW_CORNERS := slow typ fast
+LIBS_slow    := $(LIBERTY_FILES)
+LIBS_typ     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+LIBS_fast    := $(FAST_LIBS)
+VIEW_SCRIPTS := flow/views_load.tcl flow/views_layout.tcl flow/views_parasitics.tcl flow/views_sdc.tcl \
+                flow/views_model.tcl scripts/pin_order.py scripts/check_views.py scripts/check_views_layout.tcl \
+                scripts/check_views_timing.tcl
+VIEW_ENV      = VIEWS_DIR=$(V) INPUT=$(B)/final.odb LIBS_slow="$(LIBS_slow)" LIBS_typ="$(LIBS_typ)" LIBS_fast="$(LIBS_fast)"
+LAYOUT_VIEWS := $(V)/dunajec_bf.lef $(V)/dunajec_bf.v $(V)/dunajec_bf_pg.v
+VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(V)/dunajec_bf_$(corner).spef)
+VIEW_MODELS   = $(foreach corner,$(VIEW_CORNERS),$(V)/dunajec_bf_$(1)_$(corner).lib)
+VIEW_FILES   := $(V)/dunajec_bf.gds $(LAYOUT_VIEWS) $(VIEW_SPEFS) \
+                $(foreach mode,$(VIEW_MODES),$(V)/dunajec_bf_$(mode).sdc) \
+                $(foreach mode,$(MODEL_MODES),$(call VIEW_MODELS,$(mode))) $(V)/pin_order.csv
+
+# The extraction runs in OpenROAD, whose adjust_rc gives the corners.
+EXTRACT_RUN = $(PIN) openroad -threads $(THREADS) -no_init -no_splash -exit
+
+# view_run log name, command, targets: a crash or a name that matched
+# nothing removes the targets and fails
+define view_run
+	$(2) > $(V)/work/$(1).log 2>&1 || { tail -20 $(V)/work/$(1).log; rm -f $(3); exit 1; }
+	@if grep -E $(PNR_FATAL) $(V)/work/$(1).log; then echo "$(1): a name matched nothing"; rm -f $(3); exit 1; fi
+endef
+
+$(V)/work/views.stamp: $(B)/final.odb $(VIEW_SCRIPTS) $(SDC_FILES) FORCE
+	$(call stamp,$(B)/final.odb $(B)/final.def $(B)/final.gds $(VIEW_SCRIPTS) $(SDC_FILES),$(LIBS_slow) $(LIBS_typ) $(LIBS_fast))
+
+$(V)/dunajec_bf.gds: $(V)/work/views.stamp
+	cp $(B)/final.gds $@
+
+$(LAYOUT_VIEWS) &: $(V)/work/views.stamp
+	$(call view_run,views_layout,$(VIEW_ENV) CORNERS=slow $(PNR_RUN) flow/views_layout.tcl,$(LAYOUT_VIEWS))
+
+$(VIEW_SPEFS) &: $(V)/work/views.stamp
+	$(call view_run,views_parasitics,VIEWS_DIR=$(V) DEF=$(B)/final.def $(EXTRACT_RUN) flow/views_parasitics.tcl,$(VIEW_SPEFS))
+
+# Mean arrivals are picked with all three corners loaded, as the one
+# reference pin must serve each of them.
+$(V)/dunajec_bf_%.sdc $(V)/work/model_%.sdc: $(V)/work/views.stamp $(VIEW_SPEFS)
+	$(call view_run,views_sdc_$*,$(VIEW_ENV) CORNERS="$(VIEW_CORNERS)" MODE=$* $(PNR_RUN) flow/views_sdc.tcl,$(V)/dunajec_bf_$*.sdc $(V)/work/model_$*.sdc)
+
+# One session a mode and corner, with only that corner's libraries.
+define view_model
+$(V)/dunajec_bf_$(1)_$(2).lib: $(V)/work/model_$(1).sdc $(V)/dunajec_bf_$(2).spef
+	$$(call view_run,views_model_$(1)_$(2),$$(VIEW_ENV) CORNERS=$(2) MODE=$(1) $$(PNR_RUN) flow/views_model.tcl,$$@)
+endef
+$(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
+
+$(V)/pin_order.csv: $(V)/work/views.stamp
+	python3 scripts/pin_order.py $(B)/final.def $@ || { rm -f $@; exit 1; }
+
+# READ-BACK
+# view_check log name, command: passes on exit 0 with a PASS line and no
+# name that matched nothing
+define view_check
+	@$(2) > $(V)/work/$(1).log 2>&1; status=$$?; \
+	  if [ $$status = 0 ] && grep -q '^PASS' $(V)/work/$(1).log && ! grep -qE $(PNR_FATAL) $(V)/work/$(1).log; then \
+	    grep '^PASS' $(V)/work/$(1).log; \
+	  else grep -E '^FAIL' $(V)/work/$(1).log || tail -20 $(V)/work/$(1).log; grep -E $(PNR_FATAL) $(V)/work/$(1).log; \
+	    echo "$(1): failed, see $(V)/work/$(1).log"; exit 1; fi
+endef
+
+CHECK_LAYOUT = $(PNR_RUN) scripts/check_views_layout.tcl
+CHECK_TIMING = $(PNR_RUN) scripts/check_views_timing.tcl
+CHECK_FILES  = $(PYTHON_EXE) scripts/check_views.py --odb $(B)/final.odb --source-gds $(B)/final.gds
+CHECK_MODE   = VIEW_NETLIST=$(V)/dunajec_bf.v VIEW_SDC=$(V)/dunajec_bf_$(1).sdc VIEW_MODELS="$(2)" $(CHECK_TIMING)
+
+$(V)/work/readback.ok: $(VIEW_FILES)
+	$(call view_check,check_layout,VIEW_LEF=$(V)/dunajec_bf.lef VIEW_NETLIST=$(V)/dunajec_bf.v $(CHECK_LAYOUT))
+	$(call view_check,check_timing_wide,$(call CHECK_MODE,wide,$(call VIEW_MODELS,wide)))
+	$(call view_check,check_timing_narrow,$(call CHECK_MODE,narrow,$(call VIEW_MODELS,narrow)))
+	$(call view_check,check_timing_shift,$(call CHECK_MODE,shift,))
+	$(call view_check,check_files,$(CHECK_FILES) $(V))
+	@cat $(foreach mode,$(VIEW_MODES),$(V)/work/slack_$(mode).txt)
+	touch $@
+
+views: $(V)/work/readback.ok
+
+# A damaged copy of each view must fail its read-back: a pin renamed in the
+# abstract, a port in an SDC, a pin in a timing model, a first line taken
+# off, a SPEF of the wrong corner, another GDS, a row left out of the pin
+# order, and a GDS older than the database.
+BAD := $(V)/bad
+
+# expect_fail log name, command, finding: the read-back's own test of a
+# pass must not hold, and the finding must be in the log
+define expect_fail
+	@if $(2) > $(BAD)/$(1).log 2>&1 && grep -q '^PASS' $(BAD)/$(1).log && ! grep -qE $(PNR_FATAL) $(BAD)/$(1).log; then \
+	  echo "views-bad: $(1) passed a damaged view"; exit 1; \
+	elif grep -qE $(3) $(BAD)/$(1).log; then echo "views-bad: $(1) failed, as it should:"; grep -m2 -E $(3) $(BAD)/$(1).log; \
+	else tail $(BAD)/$(1).log; echo "views-bad: $(1) stopped without the expected finding"; exit 1; fi
+endef
+
+views-bad: $(V)/work/readback.ok
+	@rm -rf $(BAD) && mkdir -p $(BAD)/files
+	@for view in $(notdir $(VIEW_FILES)); do ln -s $(abspath $(V))/$$view $(BAD)/files/$$view; done
+	@sed -e 's/^  PIN ahb_hsel$$/  PIN ahb_hsel_renamed/' -e 's/^  END ahb_hsel$$/  END ahb_hsel_renamed/' \
+	  $(V)/dunajec_bf.lef > $(BAD)/dunajec_bf.lef
+	@sed -e 's/{ahb_hsel /{ahb_hsel_renamed /' $(V)/dunajec_bf_wide.sdc > $(BAD)/dunajec_bf_wide.sdc
+	@sed -e 's/pin("ahb_hsel")/pin("ahb_hsel_renamed")/' $(V)/dunajec_bf_wide_typ.lib > $(BAD)/dunajec_bf_wide_typ.lib
+	@cd $(BAD)/files && rm dunajec_bf_narrow.sdc dunajec_bf_slow.spef dunajec_bf.gds pin_order.csv \
+	  && tail -n +2 $(abspath $(V))/dunajec_bf_narrow.sdc > dunajec_bf_narrow.sdc \
+	  && ln -s dunajec_bf_typ.spef dunajec_bf_slow.spef \
+	  && ln -s $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds dunajec_bf.gds \
+	  && grep -v '^west,1,' $(abspath $(V))/pin_order.csv > pin_order.csv
+	$(call expect_fail,layout,VIEW_LEF=$(BAD)/dunajec_bf.lef VIEW_NETLIST=$(V)/dunajec_bf.v $(CHECK_LAYOUT),'FAIL abstract: port ahb_hsel has no pin')
+	$(call expect_fail,sdc,VIEW_NETLIST=$(V)/dunajec_bf.v VIEW_SDC=$(BAD)/dunajec_bf_wide.sdc VIEW_MODELS= $(CHECK_TIMING),'ahb_hsel_renamed')
+	$(call expect_fail,model,VIEW_NETLIST=$(V)/dunajec_bf.v VIEW_SDC=$(V)/dunajec_bf_wide.sdc \
+	  VIEW_MODELS="$(V)/dunajec_bf_wide_slow.lib $(BAD)/dunajec_bf_wide_typ.lib $(V)/dunajec_bf_wide_fast.lib" $(CHECK_TIMING),\
+	  'FAIL views: .* port ahb_hsel has no pin')
+	$(call expect_fail,files,$(CHECK_FILES) --only files $(BAD)/files,'FAIL views: dunajec_bf_narrow.sdc does not begin')
+	$(call expect_fail,spef,$(CHECK_FILES) --only spef $(BAD)/files,'FAIL views: slow SPEF capacitance')
+	$(call expect_fail,gds,$(CHECK_FILES) --only gds $(BAD)/files,'FAIL views: GDS top cells')
+	$(call expect_fail,pins,$(CHECK_FILES) --only pins $(BAD)/files,'FAIL views: pin order leaves out')
+	@touch $(BAD)/newer.odb
+	$(call expect_fail,stale_gds,$(CHECK_FILES) --odb $(BAD)/newer.odb --only gds $(V),'FAIL views: .* is older than')
+	@echo "views-bad: every damaged view failed its read-back, as it should"
+
 # CHECKS
 early: $(B)/placed.ok
 	signoff run signoff/$(TOP).toml --early $(B)/placed.def --out $(S)/early
@@ -214,7 +343,7 @@ equiv: $(B)/final.odb
 # SIGN-OFF AND CI
 # The whole sign-off command, then the project's own checks of the routed
 # design; either failing fails the target, and both always run.
-signoff: $(B)/final.odb $(B)/final.gds
+signoff: $(B)/final.odb $(B)/final.gds views
 	@mkdir -p $(S); signoff run signoff/$(TOP).toml -D flow=$(B) --out $(S)/full | tee $(S)/full.txt; status=$${PIPESTATUS[0]}; \
 	  scripts/check.sh own || status=1; exit $$status
 
