@@ -100,3 +100,14 @@ reason = "each reset pin asserts at once and releases through two-flop synchroni
 
 [decks]
 extra_rules = false
+
+# HAND-OFF VIEWS
+# The committed abstract and pin order must be the ones that make views
+# writes from the final database.
+[[rebuilt]]
+committed = "views/dunajec_bf.lef"
+built = "build/views/dunajec_bf.lef"
+
+[[rebuilt]]
+committed = "views/pin_order.csv"
+built = "build/views/pin_order.csv"
