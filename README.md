@@ -121,7 +121,8 @@ byte (`make gds` then gave a GDS of the same size).
 the own checks (`scripts/check.sh own`); it fails if either does. Other targets:
 `synth`, `synth-units`, `place`, `route`, `final`, `gds`, `clock-insertion`,
 `scan-shift`, `reset-xcheck`, `mode-switch`, `memory-scramble`, `mutant-answers`, `picture`,
-`layout-picture`. Stages rerun when the content of their inputs changes.
+`layout-picture`, and `views` and `views-bad` for the hand-off views (doc/integration.rst),
+which `make signoff` builds first. Stages rerun when the content of their inputs changes.
 
 The project needs the machine's `signoff` command, which is its sign-off; only SIGNOFF
 PASS is signed off. The synthesis, place-and-route, simulation and equivalence tools,
