@@ -164,7 +164,7 @@ gds: $(B)/final.gds
 # $(V): the GDS, the LEF abstract, the netlist with and without supplies,
 # SPEF and Liberty models at three corners, a standalone SDC for each mode
 # and the pin order. Each view is then read back by the tool that takes it.
-.PHONY: views views-bad
+.PHONY: views views-bad views-update
 V            := build/views
 VIEW_MODES   := wide narrow shift
 MODEL_MODES  := wide narrow
@@ -247,6 +247,11 @@ $(V)/work/readback.ok: $(VIEW_FILES)
 	touch $@
 
 views: $(V)/work/readback.ok
+
+# The committed abstract and pin order follow a new layout only through this
+# copy; sign-off's rebuilt check fails until it is made and committed.
+views-update: views
+	cp $(V)/dunajec_bf.lef $(V)/pin_order.csv views/
 
 # A damaged copy of each view must fail its read-back: a pin renamed in the
 # abstract, a port in an SDC, a pin in a timing model, a first line taken
