@@ -24,5 +24,5 @@ source constraints/scan_ports.sdc
 
 # FUNCTIONAL OUTPUTS
 # The tester strobes them with scan_out.
-set_output_delay -clock scan -min 5.0 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
-set_output_delay -clock scan -max 7.0 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
+set_output_delay {*}$scan_arrival -min 5.0 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
+set_output_delay {*}$scan_arrival -max 10.0 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]

@@ -542,22 +542,24 @@ Scan pin timing
 
 The tester's timing at the scan pins (interface specification, "Scan test") is set
 from the scan tree's insertion, which is at most the core limit of 3.0 ns at the slow
-corner and about 1 ns at the fast one. We time the pins against the edge at the pin,
-as the tester sees it, and not against the mean arrival at the registers:
+corner and about 1 ns at the fast one:
 
-* Inputs change 8 to 12 ns after the rising edge. The earliest change comes at least
-  5 ns after the edge has reached any chain's first flop, so hold at the chain heads
-  needs no delay cells at any corner. The latest change leaves 28 ns, less the
+* Inputs change 8 to 12 ns after the rising edge at the pin. The earliest change comes
+  at least 5 ns after the edge has reached any chain's first flop, so hold at the chain
+  heads needs no delay cells at any corner. The latest change leaves 28 ns, less the
   insertion at the capturing flop and the 1.2 ns setup uncertainty, for the path to
   the first flop.
-* Outputs are strobed at 34 ns with 1 ns of setup and hold. The bit launched by an
-  edge must be valid at the pin by 33 ns, which is an output delay of 7.0 ns before
-  the next edge. It must stay until 35 ns, 5.0 ns before the next edge, which is
-  the minimum output delay. The next bit is launched at 40 ns, so it never comes
-  that early.
-  Launch, tree and the path to the pin take about 5 ns at the slow corner, so the
-  setup margin is about 25 ns.
+* Outputs are strobed 34 ns after the rising edge with 1 ns of setup and hold. The bit
+  launched by an edge must be valid at the pin by 33 ns, 7.0 ns before the next edge,
+  and must stay until 35 ns, 5.0 ns before it. The next bit is launched at 40 ns, so
+  it never comes that early. Launch, tree and the path to the pin take about 5 ns at
+  the slow corner, so the setup margin is about 25 ns.
 
-The flow's constraints and the ``shift`` mode both carry these figures
-(constraints/scan_ports.sdc). The functional outputs are strobed with ``scan_out``
-in ``shift``, since the tester reads every pin at the same time.
+Like the AHB budgets, the scan delays in the constraints count from the mean clock
+arrival at the registers, not from the pin. That arrival lies between 0 and 3.0 ns
+after the pin's edge, so each window is widened by this spread to hold at every
+corner: inputs from 5.0 to 12.0 ns, outputs with a maximum delay of 10.0 ns (7.0 plus
+3.0) and a minimum of 5.0 ns. The flow's constraints and the ``shift`` mode both carry
+these figures (constraints/scan_ports.sdc), and sign-off holds ``shift`` to them as port
+budgets. The functional outputs are strobed with ``scan_out`` in ``shift``, since the
+tester reads every pin at the same time.

@@ -41,31 +41,28 @@ stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the layout flow"
 
 # SCAN PORTS
-# the tester's timing at the pins in shift, against the rising edge of clk_scan
+# the tester's timing at the pins in shift (8 to 12 ns in, strobe at 34 ns),
+# counted from the mean arrival, which lies 0 to 3.0 ns after the pin's edge
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [8.0, 12.0]
-against = "pin"
+input_ns = [5.0, 12.0]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [5.0, 7.0]
-against = "pin"
+output_ns = [5.0, 10.0]
 
 # the tester strobes the functional outputs with scan_out
 [[timing.port]]
 name = "ahb_hr*"
 modes = ["shift"]
-output_ns = [5.0, 7.0]
-against = "pin"
+output_ns = [5.0, 10.0]
 
 [[timing.port]]
 name = "irq"
 modes = ["shift"]
-output_ns = [5.0, 7.0]
-against = "pin"
+output_ns = [5.0, 10.0]
 
 # STRUCTURE
 [[allow]]
