@@ -4,7 +4,7 @@ Design review
 The architecture review of the plan gave fifteen findings, R1 to R15, each with a
 concrete failing case, before any RTL was written. A second review of the plan and the
 requirements added the cases S1 to S6. Each row gives the case, its
-severity, the fix now in the specification (doc/plan.rst, doc/interface.rst) or the
+severity, the fix now in the specification or the interface specification, or the
 reason for none, and the test or run that covers it. Bench runs are named by their
 plusargs.
 

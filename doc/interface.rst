@@ -3,7 +3,7 @@ Dunajec-BF interface specification
 
 This note gives what is seen at the ports and registers of ``dunajec_bf``, and the
 outcome wherever two requests can meet on one address or resource. The function
-behind it (arithmetic, epochs, faults, maps) is in the specification (doc/plan.rst).
+behind it (arithmetic, epochs, faults, maps) is in the Dunajec-BF specification.
 
 Ports
 -----
@@ -173,7 +173,7 @@ EPOCH_WORDS written while running           The open epoch is judged against the
                                             from the next word on.
 MAP_CFG written, or MAP_MODE changed        The open map is discarded. A running pass ends
                                             first, and MAP_SHIFT applies from the next pass.
-CTRL.RATE changed                           Rate switch (doc/plan.rst, Rate switch).
+CTRL.RATE changed                           Rate switch (specification, "Rate switch").
 CTRL.ENABLE cleared                         Stream fault, then the idle state.
 BEAM_UPDATE written during a weight pass    Bits that the pass has already taken are
                                             cleared. A bit set after the pass began waits

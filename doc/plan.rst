@@ -10,7 +10,7 @@ closed at 163.68 MHz at the slow corner (1.08 V, 125 C) in the modes ``wide``,
 ``narrow`` and ``shift``.
 
 This note is the specification. The ports, registers and the outcome of every
-request that can meet another are in the interface specification (doc/interface.rst).
+request that can meet another are in the Dunajec-BF interface specification.
 The architecture follows the GRSPI instrument described in "GRSPI, a Prototype for an
 Optimal Orbiting GNSS Science Instrument" (Meehan et al.), section II.D, Reconfigurable
 Digital Processor: per-element digital phasing, several beams from one sample stream
