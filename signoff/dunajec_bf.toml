@@ -4,11 +4,18 @@ patience = 4
 
 [vars]
 flow = "build/flow"
+power_mode = "wide"
+power_workload = "case=workload,seed=1"
 
 [files]
 synth = "$flow/synth.v"
 def = "$flow/final.def"
 gds = "$flow/final.gds"
+
+# POWER
+[power]
+mode = "$power_mode"
+workload = "$power_workload"
 
 # MODES
 [[mode]]
