@@ -34,7 +34,7 @@ DESIGN    ?= design.json
 RTL_FILES  = $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN)))
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all check unit-test synth synth-units floorplan place congestion picture early check-floorplan check-floorplan-bad clock-reset-test \
+.PHONY: all check unit-test synth synth-units floorplan place congestion picture unit-picture early check-floorplan check-floorplan-bad clock-reset-test \
         clock-tree route eco final gds layout-picture clock-insertion clock-insertion-bad routed-checks equiv signoff ci FORCE
 all: place
 
@@ -125,6 +125,14 @@ congestion: $(B)/detail_place.odb
 picture: $(B)/detail_place.odb
 	QT_QPA_PLATFORM=offscreen PLACED=$(B)/placed.def PICTURE=$(B)/placed.png \
 	  openroad -no_init -no_splash -gui flow/picture.tcl > $(B)/picture.log 2>&1 || { tail $(B)/picture.log; exit 1; }
+
+# Detailed placement coloured by unit, with the figures of each unit. It
+# reads the DEF as it stands and never rebuilds the placement.
+unit-picture: scripts/unit_picture.py
+	@test -f $(B)/detail_place.def || { echo "no detailed placement in $(B)"; exit 1; }
+	$(PIN) $(PYTHON_EXE) scripts/unit_picture.py $(B)/detail_place.def doc/placed_units.png > $(B)/unit_picture.txt \
+	  || { cat $(B)/unit_picture.txt; exit 1; }
+	cat $(B)/unit_picture.txt
 
 layout-picture: $(B)/final.odb flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT=$(B)/final.def PICTURE=$(B)/layout.png \

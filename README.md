@@ -13,7 +13,8 @@ corner (1.08 V, 125 C) in the modes `wide` (L5), `narrow` (C/A) and `shift` (sca
 The picture is the routed database of run route_4 (runs/route_4.rst): Metal4 and
 Metal5 over the cells, with the dump store and map accumulation macros along the
 south-east edge, the readout macros in the north-east and the beam model macro in the
-north-west. doc/placed.png is its placement, as a map of cell density.
+north-west. doc/placed.png is its placement, as a map of cell density, and
+doc/placed_units.png the same placement coloured by unit (specification, "Floorplan").
 
 ## Status
 
@@ -121,7 +122,7 @@ byte (`make gds` then gave a GDS of the same size).
 the own checks (`scripts/check.sh own`); it fails if either does. Other targets:
 `synth`, `synth-units`, `place`, `route`, `final`, `gds`, `clock-insertion`,
 `scan-shift`, `reset-xcheck`, `mode-switch`, `memory-scramble`, `mutant-answers`, `picture`,
-`layout-picture`. Stages rerun when the content of their inputs changes.
+`layout-picture`, `unit-picture`. Stages rerun when the content of their inputs changes.
 
 The project needs the machine's `signoff` command, which is its sign-off; only SIGNOFF
 PASS is signed off. The synthesis, place-and-route, simulation and equivalence tools,
