@@ -230,6 +230,33 @@ signoff: $(B)/final.odb $(B)/final.gds
 ci: $(B)/placed.ok check-floorplan routed-checks
 	$(equiv_check)
 
+# POWER BY MODE
+# Sign-off's power check alone on the routed DEF, in one mode with the
+# activity of that mode's bench run; W takes the configuration's defaults.
+# The targets read the DEF as it stands and never rebuild the layout.
+.PHONY: power-wide power-narrow power-compare power-compare-bad
+POWER_VARS_wide     :=
+POWER_VARS_narrow   := -D power_mode=narrow -D power_workload=case=narrow,seed=2
+POWER_WIDE          ?= $(S)/power_wide
+POWER_NARROW        ?= $(S)/power_narrow
+
+power-wide power-narrow: power-%:
+	@test -f $(B)/final.def || { echo "no routed DEF in $(B)"; exit 1; }
+	@mkdir -p $(S); $(PIN) signoff run signoff/$(TOP).toml -D flow=$(B) $(POWER_VARS_$*) -j $(THREADS) \
+	  --only power --out $(S)/power_$* | tee $(S)/power_$*.txt; exit $${PIPESTATUS[0]}
+
+power-compare: scripts/power_compare.py
+	python3 scripts/power_compare.py wide=$(POWER_WIDE)/report.json narrow=$(POWER_NARROW)/report.json
+
+# The W report given as the narrow one must fail.
+power-compare-bad: scripts/power_compare.py
+	@mkdir -p $(S); if python3 scripts/power_compare.py wide=$(POWER_WIDE)/report.json narrow=$(POWER_WIDE)/report.json \
+	  > $(S)/power_compare_bad.log 2>&1; then \
+	  echo "power_compare passed a W report as the narrow one"; exit 1; \
+	elif grep -q 'not a power run in mode narrow' $(S)/power_compare_bad.log; then \
+	  echo "power_compare failed on a W report as the narrow one, as it should"; \
+	else cat $(S)/power_compare_bad.log; echo "power_compare stopped without that finding"; exit 1; fi
+
 # CLOCK AND RESET UNIT
 CLOCK_RESET_RTL := rtl/clock_reset.sv rtl/clock_mux_glitchfree.sv rtl/clock_mux.sv rtl/clock_buffer.sv \
                    rtl/reset_sync.sv rtl/synchronizer.sv
