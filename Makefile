@@ -234,7 +234,7 @@ ci: $(B)/placed.ok check-floorplan routed-checks
 # Sign-off's power check alone on the routed DEF, in one mode with the
 # activity of that mode's bench run; W takes the configuration's defaults.
 # The targets read the DEF as it stands and never rebuild the layout.
-.PHONY: power-wide power-narrow power-compare power-compare-bad
+.PHONY: power-wide power-narrow power-compare power-compare-bad clock-power-split core-clock-count
 POWER_VARS_wide     :=
 POWER_VARS_narrow   := -D power_mode=narrow -D power_workload=case=narrow,seed=2
 POWER_WIDE          ?= $(S)/power_wide
@@ -256,6 +256,24 @@ power-compare-bad: scripts/power_compare.py
 	elif grep -q 'not a power run in mode narrow' $(S)/power_compare_bad.log; then \
 	  echo "power_compare failed on a W report as the narrow one, as it should"; \
 	else cat $(S)/power_compare_bad.log; echo "power_compare stopped without that finding"; exit 1; fi
+
+# Power of each clock tree and macro group in the two reports, traced in
+# the routed DEF.
+clock-power-split: scripts/clock_power_split.py
+	$(PIN) python3 scripts/clock_power_split.py $(B)/final.def wide=$(POWER_WIDE) narrow=$(POWER_NARROW)
+
+# Core clock edges and the rate switch in RTL runs of the two workloads.
+POWER_RUNS := workload:1 narrow:2
+
+core-clock-count: tests/power/core_clock_count.sv $(DESIGN)
+	@mkdir -p $(SIM_DIR)
+	@for run in $(POWER_RUNS); do \
+	  set -- $$(echo $$run | tr : ' '); log=$(SIM_DIR)/core_clock_$$1.log; \
+	  $(PIN) $(SIM) --top dunajec_bf_tb --top core_clock_count $(RTL_FILES) tb/dunajec_bf_tb.sv $< \
+	    $(SIM_LIB) $(SIM_MACRO_LIB) +case=$$1 +seed=$$2 > $$log 2>&1; \
+	  grep -q '^BENCH PASS' $$log && grep -q '^COUNT core edges' $$log || { tail -20 $$log; exit 1; }; \
+	  echo "case=$$1,seed=$$2"; grep '^COUNT' $$log; \
+	done
 
 # CLOCK AND RESET UNIT
 CLOCK_RESET_RTL := rtl/clock_reset.sv rtl/clock_mux_glitchfree.sv rtl/clock_mux.sv rtl/clock_buffer.sv \

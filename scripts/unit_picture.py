@@ -73,7 +73,7 @@ def read_lef(paths):
 
 
 # DEF READING
-def read_def(path):
+def read_def(path, ports=False):
     die = None
     dbu = 1000.0
     instances = {}
@@ -106,7 +106,8 @@ def read_def(path):
                 instances[name] = (match.group(2), int(match.group(3)) / dbu, int(match.group(4)) / dbu, match.group(5))
         else:
             pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
-            nets.append([(instance.replace("\\", ""), pin) for instance, pin in pins if instance != "PIN"])
+            nets.append([("PORT" if instance == "PIN" else instance.replace("\\", ""), pin)
+                         for instance, pin in pins if ports or instance != "PIN"])
         statement = ""
     if die is None:
         sys.exit(f"{path}: no DIEAREA")
