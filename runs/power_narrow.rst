@@ -1,0 +1,125 @@
+Power in N, run route_4
+=======================
+
+In N the core tree runs on the divided clock at 12.218 ns, so its clock power
+should fall to about half of W's. We measured it with sign-off's own power
+check on the routed database of run route_4, in mode ``narrow`` at the typical
+corner (1.20 V, 25 C), with the activity of the bench's narrow case on the
+final netlist. The W figure beside it is the same check on the same DEF with
+the configuration's defaults (mode ``wide``, the workload case).
+
+::
+
+    make power-narrow CPUS=12-14 THREADS=3    # 9.0 min
+    make power-wide CPUS=12-14 THREADS=3      # 8.5 min
+    make power-compare
+    make clock-power-split
+    make core-clock-count                     # 16 s
+
+``power-narrow`` runs ``signoff run signoff/dunajec_bf.toml -D flow=build/flow
+-D power_mode=narrow -D power_workload=case=narrow,seed=2 --only power`` into
+build/signoff/power_narrow. Both runs passed all five items of the check, with
+the activity of 100% of 440,606 pins::
+
+    112.7 mW on the run case=narrow,seed=2, mode narrow, corner typ_1p20V_25C
+    the workload case=narrow,seed=2 runs clk_smp at 48.872 ns, and the mode narrow signs it off at 48.875 ns
+    214.3 mW on the run case=workload,seed=1, mode wide, corner typ_1p20V_25C
+
+The workload
+------------
+
+The narrow case (``+case=narrow +seed=2``) streams 6,150 words at the N rate,
+in dump mode, with three dump maps and a reload of beam 3. The host writes
+``CTRL.RATE`` at word 519 and ``ENABLE`` at word 542, and the core is in the
+run state from 37.8 us to the end of the run at 304.9 us, 87.6% of it. The W
+workload holds the run state for 87.7% of its 222.5 us, so the narrow case is
+already a sustained N workload and the bench was not changed. The RTL runs of
+``make core-clock-count`` give these times:
+
+::
+
+    case=workload,seed=1
+    COUNT core edges 36412, before N 36412, in the run state 31950
+    COUNT switch to N -1.0 ns, run state 27354.0 to 222530.5 ns, end 222536.4 ns
+    case=narrow,seed=2
+    COUNT core edges 27135, before N 4374, in the run state 21861
+    COUNT switch to N 26810.3 ns, run state 37824.9 to 304910.4 ns, end 304921.8 ns
+
+Results
+-------
+
+================  ========  ========  =======
+mW                W         N         N / W
+================  ========  ========  =======
+total             214.296   112.681   0.526
+clock             42.389    23.272    0.549
+internal          169.269   89.001    0.526
+switching         44.992    23.645    0.526
+leakage           0.036     0.036     1.000
+sequential        148.486   77.440    0.522
+combinational     23.033    11.762    0.511
+macro             0.389     0.207     0.533
+================  ========  ========  =======
+
+``make clock-power-split`` traces each clock tree in the routed DEF and adds up
+the power of its cells from the instance tables of the two reports:
+
+====================================  =======  =======
+mW                                    W        N
+====================================  =======  =======
+core tree below the rate mux          41.246   22.384
+clk_core to the muxes, with divider   0.049    0.041
+sample tree                           0.502    0.251
+fabric tree                           0.613    0.613
+scan tree                             0.000    0.000
+all trees                             42.410   23.289
+sign-off's clock figure               42.389   23.272
+dump store macros                     0.244    0.130
+map accumulation macros               0.036    0.001
+readout macros                        0.050    0.036
+beam model macro                      0.059    0.041
+====================================  =======  =======
+
+Does N halve clock power?
+-------------------------
+
+Nearly. Clock power in N is 0.549 of W's, and the whole block's 0.526. The
+tree below the rate mux carries 97% of the clock power in W and 96% in N, so
+the rate of the core clock decides the ratio. N's clock power lies 2.1 mW above half of W's, of
+which 1.8 mW is in the core tree and 0.3 mW in the fabric tree, for these
+reasons:
+
+- The N run starts at the W rate. After reset the rate is W until the host
+  writes ``CTRL.RATE``, which comes 26.8 us into the run, so 4,374 of the core
+  tree's 27,135 edges fall at W. Over the whole run the core tree toggles at
+  0.544 of the W rate (27,135 edges in 304.9 us against 36,412 in 222.5 us),
+  and its power came out at 0.543 of W's. A run with no time at the W rate
+  would put the core tree near 20.6 mW and the clock near 21.5 mW (0.51 of
+  W), an estimate from the edge counts that no run has measured.
+- The fabric clock runs at 10 ns in both modes, so its tree stays at 0.61 mW.
+- ``clk_core`` still runs at the full rate into the divider and the W side
+  of the rate mux, but those 12 cells take only 0.04 mW.
+
+The sample tree halves with the sample clock (0.50 to 0.25 mW). The macros
+are not part of the clock figure. They fall from 0.39 to 0.21 mW, the map
+accumulation macros almost to nothing since dump mode does not use them.
+The registers' own clock pins are in the sequential figure, which falls to
+0.522 of W's.
+
+Not checked
+-----------
+
+- The two workloads differ beyond the rate: W runs in map mode, N in dump
+  mode with a reload, so the data power of the two is not like for like. One
+  seed of each was run.
+- The activity comes from zero-delay runs, so glitch power is left out, and
+  only the typical corner was analysed.
+- The clock split is our own trace of the DEF, not a figure of sign-off. Its
+  sum lies within 0.03 mW of sign-off's clock figure in both modes, the
+  difference being mostly the divider register (0.016 mW), which sign-off
+  counts among the registers.
+- The edge counts come from RTL runs of the same cases and seeds, not from
+  the netlist runs that gave the activity.
+- An earlier whole sign-off of run route_4 read 214.4 mW in W (clock 42.4 mW)
+  on a DEF whose hash differs from the one in this build. The W run here gives
+  214.296 mW, the figure in runs/signoff.csv, so the comparison above uses it.

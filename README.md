@@ -65,7 +65,7 @@ Timing is sign-off's, extracted, with 5% OCV.
 | outline | 62% at 1.2:1 | core 2540.16 x 2116.80 um, 67.4% used after routing | floorplan, sign-off |
 | coverage | 90% of lines and branches | 99.5% / 99.0% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30 (90%), control 100%; the three survivors fail unit tests | sign-off mutants, `make mutant-answers` |
-| power | | 214.3 mW in the W workload (clock 42.4 mW) | sign-off power |
+| power | | 214.3 mW in the W workload (clock 42.4 mW); 112.7 mW in N on the narrow case (clock 23.3 mW) | sign-off power, `make power-narrow` (runs/power_narrow.rst) |
 
 ## What is closed and what is open
 
@@ -100,6 +100,9 @@ Open, or not checked:
   argument and the clock and reset unit test, not on a formal proof
   (runs/route_4.rst).
 - Gate simulation and the mode-switch run are at zero delay.
+- Clock power in N is 0.55 of W's, not half, mainly because the narrow case
+  runs its first 27 us at the W rate before the host selects N
+  (runs/power_narrow.rst). A run at N throughout was not measured.
 
 ## Using it
 
@@ -122,7 +125,8 @@ byte (`make gds` then gave a GDS of the same size).
 the own checks (`scripts/check.sh own`); it fails if either does. Other targets:
 `synth`, `synth-units`, `place`, `route`, `final`, `gds`, `clock-insertion`,
 `scan-shift`, `reset-xcheck`, `mode-switch`, `memory-scramble`, `mutant-answers`, `picture`,
-`layout-picture`, `unit-picture`. Stages rerun when the content of their inputs changes.
+`layout-picture`, `unit-picture`, `power-wide`, `power-narrow`, `power-compare`,
+`clock-power-split`, `core-clock-count`. Stages rerun when the content of their inputs changes.
 
 The project needs the machine's `signoff` command, which is its sign-off; only SIGNOFF
 PASS is signed off. The synthesis, place-and-route, simulation and equivalence tools,
