@@ -13,13 +13,15 @@ the configuration's defaults (mode ``wide``, the workload case).
     make power-narrow CPUS=12-14 THREADS=3    # 9.0 min
     make power-wide CPUS=12-14 THREADS=3      # 8.5 min
     make power-compare
+    make power-compare-bad                    # the W report as the N one must fail
     make clock-power-split
     make core-clock-count                     # 16 s
 
 ``power-narrow`` runs ``signoff run signoff/dunajec_bf.toml -D flow=build/flow
 -D power_mode=narrow -D power_workload=case=narrow,seed=2 --only power`` into
-build/signoff/power_narrow. Both runs passed all five items of the check, with
-the activity of 100% of 440,606 pins::
+build/signoff/power_narrow. ``power-compare-bad`` gave "power_compare failed on
+a W report as the narrow one, as it should". Both power runs passed all five
+items of the check, with the activity of 100% of 440,606 pins::
 
     112.7 mW on the run case=narrow,seed=2, mode narrow, corner typ_1p20V_25C
     the workload case=narrow,seed=2 runs clk_smp at 48.872 ns, and the mode narrow signs it off at 48.875 ns
@@ -33,7 +35,8 @@ in dump mode, with three dump maps and a reload of beam 3. The host writes
 ``CTRL.RATE`` at word 519 and ``ENABLE`` at word 542, and the core is in the
 run state from 37.8 us to the end of the run at 304.9 us, 87.6% of it. The W
 workload holds the run state for 87.7% of its 222.5 us, so the narrow case is
-already a sustained N workload and the bench was not changed. The RTL runs of
+already a sustained N workload and the bench was not changed. Its twelve runs
+pass sign-off's bench check, in 24 s together. The RTL runs of
 ``make core-clock-count`` give these times:
 
 ::

@@ -126,7 +126,7 @@ the own checks (`scripts/check.sh own`); it fails if either does. Other targets:
 `synth`, `synth-units`, `place`, `route`, `final`, `gds`, `clock-insertion`,
 `scan-shift`, `reset-xcheck`, `mode-switch`, `memory-scramble`, `mutant-answers`, `picture`,
 `layout-picture`, `unit-picture`, `power-wide`, `power-narrow`, `power-compare`,
-`clock-power-split`, `core-clock-count`. Stages rerun when the content of their inputs changes.
+`power-compare-bad`, `clock-power-split`, `core-clock-count`. Stages rerun when the content of their inputs changes.
 
 The project needs the machine's `signoff` command, which is its sign-off; only SIGNOFF
 PASS is signed off. The synthesis, place-and-route, simulation and equivalence tools,
