@@ -34,7 +34,7 @@ DESIGN    ?= design.json
 RTL_FILES  = $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN)))
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all check unit-test synth synth-units floorplan place congestion picture early check-floorplan check-floorplan-bad clock-reset-test \
+.PHONY: all check unit-test synth synth-units floorplan place congestion picture unit-picture early check-floorplan check-floorplan-bad clock-reset-test \
         clock-tree route eco final gds layout-picture clock-insertion clock-insertion-bad routed-checks equiv signoff release ci FORCE
 all: place
 
@@ -125,6 +125,14 @@ congestion: $(B)/detail_place.odb
 picture: $(B)/detail_place.odb
 	QT_QPA_PLATFORM=offscreen PLACED=$(B)/placed.def PICTURE=$(B)/placed.png \
 	  openroad -no_init -no_splash -gui flow/picture.tcl > $(B)/picture.log 2>&1 || { tail $(B)/picture.log; exit 1; }
+
+# Detailed placement coloured by unit, with the figures of each unit. It
+# reads the DEF as it stands and never rebuilds the placement.
+unit-picture: scripts/unit_picture.py
+	@test -f $(B)/detail_place.def || { echo "no detailed placement in $(B)"; exit 1; }
+	$(PIN) $(PYTHON_EXE) scripts/unit_picture.py $(B)/detail_place.def doc/placed_units.png > $(B)/unit_picture.txt \
+	  || { cat $(B)/unit_picture.txt; exit 1; }
+	cat $(B)/unit_picture.txt
 
 layout-picture: $(B)/final.odb flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT=$(B)/final.def PICTURE=$(B)/layout.png \
@@ -366,6 +374,51 @@ release: $(B)/final.odb $(B)/final.gds views
 # The equivalence check runs on the netlist that the checks above judged.
 ci: $(B)/placed.ok check-floorplan routed-checks
 	$(equiv_check)
+
+# POWER BY MODE
+# Sign-off's power check alone on the routed DEF, in one mode with the
+# activity of that mode's bench run; W takes the configuration's defaults.
+# The targets read the DEF as it stands and never rebuild the layout.
+.PHONY: power-wide power-narrow power-compare power-compare-bad clock-power-split core-clock-count
+POWER_VARS_wide     :=
+POWER_VARS_narrow   := -D power_mode=narrow -D power_workload=case=narrow,seed=2
+POWER_WIDE          ?= $(S)/power_wide
+POWER_NARROW        ?= $(S)/power_narrow
+
+power-wide power-narrow: power-%:
+	@test -f $(B)/final.def || { echo "no routed DEF in $(B)"; exit 1; }
+	@mkdir -p $(S); $(PIN) signoff run signoff/$(TOP).toml -D flow=$(B) $(POWER_VARS_$*) -j $(THREADS) \
+	  --only power --out $(S)/power_$* | tee $(S)/power_$*.txt; exit $${PIPESTATUS[0]}
+
+power-compare: scripts/power_compare.py
+	python3 scripts/power_compare.py wide=$(POWER_WIDE)/report.json narrow=$(POWER_NARROW)/report.json
+
+# The W report given as the narrow one must fail.
+power-compare-bad: scripts/power_compare.py
+	@mkdir -p $(S); if python3 scripts/power_compare.py wide=$(POWER_WIDE)/report.json narrow=$(POWER_WIDE)/report.json \
+	  > $(S)/power_compare_bad.log 2>&1; then \
+	  echo "power_compare passed a W report as the narrow one"; exit 1; \
+	elif grep -q 'not a power run in mode narrow' $(S)/power_compare_bad.log; then \
+	  echo "power_compare failed on a W report as the narrow one, as it should"; \
+	else cat $(S)/power_compare_bad.log; echo "power_compare stopped without that finding"; exit 1; fi
+
+# Power of each clock tree and macro group in the two reports, traced in
+# the routed DEF.
+clock-power-split: scripts/clock_power_split.py
+	$(PIN) python3 scripts/clock_power_split.py $(B)/final.def wide=$(POWER_WIDE) narrow=$(POWER_NARROW)
+
+# Core clock edges and the rate switch in RTL runs of the two workloads.
+POWER_RUNS := workload:1 narrow:2
+
+core-clock-count: tests/power/core_clock_count.sv $(DESIGN)
+	@mkdir -p $(SIM_DIR)
+	@for run in $(POWER_RUNS); do \
+	  set -- $$(echo $$run | tr : ' '); log=$(SIM_DIR)/core_clock_$$1.log; \
+	  $(PIN) $(SIM) --top dunajec_bf_tb --top core_clock_count $(RTL_FILES) tb/dunajec_bf_tb.sv $< \
+	    $(SIM_LIB) $(SIM_MACRO_LIB) +case=$$1 +seed=$$2 > $$log 2>&1; \
+	  grep -q '^BENCH PASS' $$log && grep -q '^COUNT core edges' $$log || { tail -20 $$log; exit 1; }; \
+	  echo "case=$$1,seed=$$2"; grep '^COUNT' $$log; \
+	done
 
 # CLOCK AND RESET UNIT
 CLOCK_RESET_RTL := rtl/clock_reset.sv rtl/clock_mux_glitchfree.sv rtl/clock_mux.sv rtl/clock_buffer.sv \

@@ -13,7 +13,8 @@ corner (1.08 V, 125 C) in the modes `wide` (L5), `narrow` (C/A) and `shift` (sca
 The picture is the routed database of run route_4 (runs/route_4.rst): Metal4 and
 Metal5 over the cells, with the dump store and map accumulation macros along the
 south-east edge, the readout macros in the north-east and the beam model macro in the
-north-west. doc/placed.png is its placement, as a map of cell density.
+north-west. doc/placed.png is its placement, as a map of cell density, and
+doc/placed_units.png the same placement coloured by unit (specification, "Floorplan").
 
 ## Status
 
@@ -64,7 +65,7 @@ Timing is sign-off's, extracted, with 5% OCV.
 | outline | 62% at 1.2:1 | core 2540.16 x 2116.80 um, 67.4% used after routing | floorplan, sign-off |
 | coverage | 90% of lines and branches | 99.5% / 99.0% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30 (90%), control 100%; the three survivors fail unit tests | sign-off mutants, `make mutant-answers` |
-| power | | 214.3 mW in the W workload (clock 42.4 mW) | sign-off power |
+| power | | 214.3 mW in the W workload (clock 42.4 mW); 112.7 mW in N on the narrow case (clock 23.3 mW) | sign-off power, `make power-narrow` (runs/power_narrow.rst) |
 
 ## What is closed and what is open
 
@@ -99,6 +100,9 @@ Open, or not checked:
   argument and the clock and reset unit test, not on a formal proof
   (runs/route_4.rst).
 - Gate simulation and the mode-switch run are at zero delay.
+- Clock power in N is 0.55 of W's, not half, mainly because the narrow case
+  runs its first 27 us at the W rate before the host selects N
+  (runs/power_narrow.rst). A run at N throughout was not measured.
 
 ## Using it
 
@@ -121,8 +125,10 @@ byte (`make gds` then gave a GDS of the same size).
 the own checks (`scripts/check.sh own`); it fails if either does. Other targets:
 `synth`, `synth-units`, `place`, `route`, `final`, `gds`, `clock-insertion`,
 `scan-shift`, `reset-xcheck`, `mode-switch`, `memory-scramble`, `mutant-answers`, `picture`,
-`layout-picture`, and `views` and `views-bad` for the hand-off views (doc/integration.rst),
-which `make signoff` builds first. Stages rerun when the content of their inputs changes.
+`layout-picture`, `unit-picture`, `power-wide`, `power-narrow`, `power-compare`,
+`power-compare-bad`, `clock-power-split`, `core-clock-count`, and `views` and `views-bad`
+for the hand-off views (doc/integration.rst), which `make signoff` builds first. Stages
+rerun when the content of their inputs changes.
 
 The project needs the machine's `signoff` command, which is its sign-off; only SIGNOFF
 PASS is signed off. The synthesis, place-and-route, simulation and equivalence tools,
