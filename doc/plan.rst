@@ -499,7 +499,7 @@ Placement by unit
 
 .. image:: placed_units.png
 
-The picture is the detailed placement of run route_4, drawn by
+The picture is the detailed placement of run route_6, drawn by
 scripts/unit_picture.py (``make unit-picture``), which also prints the table below.
 A cell takes the unit that its instance name starts with. Synthesis names the cells
 that it builds by number only, so each of these joins the unit of the registers that
@@ -507,25 +507,25 @@ its output feeds, or of its neighbours where it feeds none ("joined" in the tabl
 repair buffers of placement belong to no unit and are drawn grey, but they seldom fill
 most of a pixel. The joined counts rest on connections alone and are estimates. The
 synthesis that keeps the units' borders (run synth_1) gives 15,163 cells a beam unit,
-for example, against 14,665 here. Code generators 0-3 serve beams 0 to 3 (unit 0), and
+for example, against 14,679 here. Code generators 0-3 serve beams 0 to 3 (unit 0), and
 4-7 serve unit 1. Positions are in um from the south-west corner of the die.
 
 ====================  =======  =======  ===========  ===========  ===========
 unit                  named    joined   centroid     x 5-95%      y 5-95%
 ====================  =======  =======  ===========  ===========  ===========
-sample ingress        1405     1044     267, 1497    41-1214      883-2104
-weight generator      1063     1652     854, 1982    338-1200     1850-2077
-beam unit 0           2653     12012    791, 1420    528-1131     954-1930
-beam unit 1           2653     11986    435, 1376    178-1071     902-1930
-code generators 0-3   1139     2298     1483, 1443   1372-1632    1177-1733
-code generators 4-7   1139     2301     1242, 1471   973-1360     784-1831
-lag correlator 0      9281     8316     1967, 1263   1489-2497    694-2066
-lag correlator 1      9281     8399     742, 494     109-1375     81-898
-map unit              3370     7834     2030, 638    1352-2474    119-1941
-register bank         184      666      1184, 2031   1032-1300    1949-2119
-AHB slave             123      436      1603, 2044   1049-2018    1877-2141
-clock and reset       36       14       276, 795     43-896       43-2121
-no unit               17783
+sample ingress        1405     1045     266, 1496    41-1214      886-2104
+weight generator      1063     1654     859, 1977    344-1200     1839-2077
+beam unit 0           2653     12026    791, 1418    530-1131     947-1930
+beam unit 1           2653     12004    436, 1376    178-1070     898-1930
+code generators 0-3   1139     2301     1483, 1444   1373-1631    1181-1733
+code generators 4-7   1139     2301     1242, 1470   958-1359     765-1831
+lag correlator 0      9281     8319     1968, 1264   1489-2497    694-2062
+lag correlator 1      9281     8396     743, 495     108-1377     81-898
+map unit              3370     7839     2028, 635    1352-2476    119-1933
+register bank         184      661      1186, 2029   1033-1301    1945-2119
+AHB slave             123      436      1599, 2046   1049-2004    1877-2141
+clock and reset       36       14       238, 793     47-862       36-2124
+no unit               17915
 ====================  =======  =======  ===========  ===========  ===========
 
 The sample ingress runs north from the sample pins along the west edge, the beam
