@@ -365,7 +365,8 @@ SIGNOFF_FLAGS ?=
 
 signoff: $(B)/final.odb $(B)/final.gds views
 	@mkdir -p $(S); signoff run signoff/$(TOP).toml -D flow=$(B) $(SIGNOFF_FLAGS) --out $(S)/full | tee $(S)/full.txt; \
-	  status=$${PIPESTATUS[0]}; scripts/check.sh own || status=1; exit $$status
+	  status=$${PIPESTATUS[0]}; scripts/check.sh own || status=1; \
+	  $(MAKE) --no-print-directory views-bad || status=1; exit $$status
 
 release: $(B)/final.odb $(B)/final.gds views
 	@mkdir -p $(S); signoff run signoff/$(TOP).toml -D flow=$(B) --release $(SIGNOFF_FLAGS) --out $(S)/release \
