@@ -35,7 +35,7 @@ RTL_FILES  = $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json,sys; pri
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .PHONY: all check unit-test synth synth-units floorplan place congestion picture early check-floorplan check-floorplan-bad clock-reset-test \
-        clock-tree route eco final gds layout-picture clock-insertion clock-insertion-bad routed-checks equiv signoff ci FORCE
+        clock-tree route eco final gds layout-picture clock-insertion clock-insertion-bad clock-table clock-table-bad routed-checks equiv signoff ci FORCE
 all: place
 
 # CONTENT STAMPS
@@ -189,6 +189,57 @@ clock-insertion-bad: $(B)/detail_place.odb scripts/clock_insertion.tcl
 	  echo "clock_insertion passed a design without a tree"; exit 1; \
 	elif grep FAIL $(B)/clock_insertion_bad.log; then echo "clock_insertion failed on the design without a tree, as it should"; \
 	else tail $(B)/clock_insertion_bad.log; echo "clock_insertion stopped without a finding"; exit 1; fi
+
+# CLOCK TABLE
+# Insertion and skew of every clock in every mode at each corner, for the
+# chip's clock balancing. CLOCK_SPEF_slow, _typ and _fast name each corner's
+# parasitics, and CLOCK_SIGNOFF a sign-off report of the same DEF whose mean
+# arrivals and port skew join the table. Limits bind at the slow corner only.
+CLOCK_SPEF      ?= $(B)/narrow.spef
+CLOCK_SPEF_slow ?= $(CLOCK_SPEF)
+CLOCK_SPEF_typ  ?= $(CLOCK_SPEF)
+CLOCK_SPEF_fast ?= $(CLOCK_SPEF)
+CLOCK_SIGNOFF   ?=
+CLOCK_TABLE_DIR := $(B)/clock_table
+CORNER_NAMES    := slow typ fast
+
+# corner and mode
+define clock_table_run
+	@mkdir -p $(CLOCK_TABLE_DIR)/$(1) && rm -f $(CLOCK_TABLE_DIR)/$(1)/clock_insertion_$(2).txt
+	@FLOW_DIR=$(CLOCK_TABLE_DIR)/$(1) STAGE=report INPUT=$(CLOCK_DB) MODE=$(2) CORNER=$(1) SPEF=$(CLOCK_SPEF_$(1)) \
+	  $(PNR_RUN) scripts/clock_insertion.tcl > $(CLOCK_TABLE_DIR)/$(1)/clock_insertion_$(2).log 2>&1 \
+	  || grep -h '^FAIL\|a limit is missed' $(CLOCK_TABLE_DIR)/$(1)/clock_insertion_$(2).log || true
+
+endef
+
+clock-table: $(CLOCK_DB) scripts/clock_insertion.tcl scripts/clock_table.py
+	$(foreach corner,$(CORNER_NAMES),$(foreach mode,$(MODES),$(call clock_table_run,$(corner),$(mode))))
+	python3 scripts/clock_table.py $(CLOCK_TABLE_DIR) --database $(CLOCK_DB) \
+	  $(foreach corner,$(CORNER_NAMES),--spef $(corner)=$(CLOCK_SPEF_$(corner))) \
+	  $(if $(CLOCK_SIGNOFF),--signoff $(CLOCK_SIGNOFF) --def $(CLOCK_DB:.odb=.def)) --out $(B)/clock_table.txt
+
+# A corner without Liberty files, a SPEF that lacks the clk_core net and a
+# report that lacks a clock must each fail.
+CLOCK_BAD := $(CLOCK_TABLE_DIR)/bad
+
+clock-table-bad: $(CLOCK_DB) scripts/clock_insertion.tcl scripts/clock_table.py
+	@mkdir -p $(CLOCK_BAD)/slow
+	@if FLOW_DIR=$(CLOCK_BAD) STAGE=report INPUT=$(CLOCK_DB) MODE=wide CORNER=hot SPEF=$(CLOCK_SPEF) \
+	   $(PNR_RUN) scripts/clock_insertion.tcl > $(CLOCK_BAD)/corner.log 2>&1; then \
+	  echo "clock_insertion passed an unknown corner"; exit 1; fi
+	@grep '^FAIL corner' $(CLOCK_BAD)/corner.log || { tail $(CLOCK_BAD)/corner.log; exit 1; }
+	@awk '$$2 == "clk_core" && /^\*[0-9]+ / {net = $$1} net != "" && $$1 == "*D_NET" && $$2 == net {skip = 1} \
+	  !skip {print} skip && $$1 == "*END" {skip = 0}' $(CLOCK_SPEF) > $(CLOCK_BAD)/no_clock_net.spef
+	@if FLOW_DIR=$(CLOCK_BAD) STAGE=report INPUT=$(CLOCK_DB) MODE=wide CORNER=slow SPEF=$(CLOCK_BAD)/no_clock_net.spef \
+	   $(PNR_RUN) scripts/clock_insertion.tcl > $(CLOCK_BAD)/spef.log 2>&1; then \
+	  echo "clock_insertion passed a SPEF without the clk_core net"; exit 1; fi
+	@grep '^FAIL parasitics' $(CLOCK_BAD)/spef.log || { tail $(CLOCK_BAD)/spef.log; exit 1; }
+	@printf 'mode     corner clock      sinks  earliest      mean insertion    skew   limit  result\n' \
+	  > $(CLOCK_BAD)/slow/clock_insertion_wide.txt
+	@if python3 scripts/clock_table.py $(CLOCK_BAD) --database $(CLOCK_DB) --out $(CLOCK_BAD)/table.txt \
+	   > $(CLOCK_BAD)/table.log 2>&1; then echo "clock_table passed a report without its clocks"; exit 1; fi
+	@grep '^FAIL clock table' $(CLOCK_BAD)/table.log || { tail $(CLOCK_BAD)/table.log; exit 1; }
+	@echo "clock-table failed on all three bad inputs, as it should"
 
 # ROUTED CHECKS
 # Unconstrained endpoints, router markers, opens and negative slack that
