@@ -58,7 +58,7 @@ def signoff_figures(path, database_def):
     if not judged:
         fail(f"{path} names no DEF among its inputs")
     if not any(report["inputs"][name] == digest for name in judged):
-        fail(f"{path} judged another DEF than {database_def} ({', '.join(judged)})")
+        fail(f"{path} judged a DEF of other content than {database_def} (sha256 {digest[:12]})")
     clocks = report.get("checks", {}).get("clocks")
     if not clocks or clocks.get("status") != "pass":
         fail(f"{path} holds no passed check 'clocks'")
