@@ -15,7 +15,7 @@ failures = []
 
 MODES = ["wide", "narrow", "shift"]
 MODEL_MODES = ["wide", "narrow"]
-CORNERS = {"slow": 1.11, "typ": 1.0, "fast": 0.89}
+CORNERS = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
 VIEWS = (["dunajec_bf.gds", "dunajec_bf.lef", "dunajec_bf.v", "dunajec_bf_pg.v", "pin_order.csv"]
          + [f"dunajec_bf_{corner}.spef" for corner in CORNERS]
          + [f"dunajec_bf_{mode}.sdc" for mode in MODES]
@@ -72,8 +72,8 @@ def check_gds():
 
 
 # SPEF
-# Each corner holds the same nets, with capacitance and resistance scaled
-# from the typical corner by its factor.
+# Each corner holds the same nets, with the typical corner's resistance and
+# its capacitance scaled by the corner's factor.
 def spef_totals(path):
     nets = 0
     capacitance = 0.0
@@ -104,9 +104,10 @@ def check_spef():
         print(f"spef {corner}: {corner_nets} nets, {corner_capacitance:.3f} pF, {corner_resistance:.0f} ohm")
         if corner_nets != nets:
             failures.append(f"{corner} SPEF has {corner_nets} nets, the typical one {nets}")
-        for name, value, base in (("capacitance", corner_capacitance, capacitance), ("resistance", corner_resistance, resistance)):
-            if abs(value / base - factor) > 0.001:
-                failures.append(f"{corner} SPEF {name} is {value / base:.4f} of the typical, not {factor}")
+        for name, value, base, expected in (("capacitance", corner_capacitance, capacitance, factor),
+                                            ("resistance", corner_resistance, resistance, 1.0)):
+            if abs(value / base - expected) > 0.001:
+                failures.append(f"{corner} SPEF {name} is {value / base:.4f} of the typical, not {expected}")
 
 
 # PIN ORDER
