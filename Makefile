@@ -322,9 +322,14 @@ check-floorplan-bad: $(B)/detail_place.odb
 # tree is a bad input that must fail.
 CLOCK_DB ?= $(B)/final.odb
 
-clock-insertion: $(CLOCK_DB) scripts/clock_insertion.tcl
+# The limits bind at the slow corner, which sign-off extracts with maximum
+# RC, so the final database is timed with the slow SPEF of the views. Any
+# other database gets the session's own nominal extraction or estimate.
+CLOCK_LIMIT_SPEF ?= $(if $(filter $(B)/final.odb,$(CLOCK_DB)),$(V)/dunajec_bf_slow.spef)
+
+clock-insertion: $(CLOCK_DB) scripts/clock_insertion.tcl $(CLOCK_LIMIT_SPEF)
 	@for mode in wide narrow; do \
-	  FLOW_DIR=$(B) STAGE=report INPUT=$(CLOCK_DB) MODE=$$mode $(PNR_RUN) scripts/clock_insertion.tcl \
+	  FLOW_DIR=$(B) STAGE=report INPUT=$(CLOCK_DB) MODE=$$mode SPEF=$(CLOCK_LIMIT_SPEF) $(PNR_RUN) scripts/clock_insertion.tcl \
 	    > $(B)/clock_insertion_$$mode.log 2>&1 || status=1; \
 	  cat $(B)/clock_insertion_$$mode.txt || status=1; \
 	done; exit $${status:-0}
@@ -342,9 +347,9 @@ clock-insertion-bad: $(B)/detail_place.odb scripts/clock_insertion.tcl
 # parasitics, and CLOCK_SIGNOFF a sign-off report of the same DEF whose mean
 # arrivals and port skew join the table. Limits bind at the slow corner only.
 CLOCK_SPEF      ?= $(B)/narrow.spef
-CLOCK_SPEF_slow ?= $(CLOCK_SPEF)
-CLOCK_SPEF_typ  ?= $(CLOCK_SPEF)
-CLOCK_SPEF_fast ?= $(CLOCK_SPEF)
+CLOCK_SPEF_slow ?= $(V)/dunajec_bf_slow.spef
+CLOCK_SPEF_typ  ?= $(V)/dunajec_bf_typ.spef
+CLOCK_SPEF_fast ?= $(V)/dunajec_bf_fast.spef
 CLOCK_SIGNOFF   ?=
 CLOCK_TABLE_DIR := $(B)/clock_table
 CORNER_NAMES    := slow typ fast
@@ -358,7 +363,7 @@ define clock_table_run
 
 endef
 
-clock-table: $(CLOCK_DB) scripts/clock_insertion.tcl scripts/clock_table.py
+clock-table: $(CLOCK_DB) scripts/clock_insertion.tcl scripts/clock_table.py views
 	$(foreach corner,$(CORNER_NAMES),$(foreach mode,$(MODES),$(call clock_table_run,$(corner),$(mode))))
 	python3 scripts/clock_table.py $(CLOCK_TABLE_DIR) --database $(CLOCK_DB) \
 	  $(foreach corner,$(CORNER_NAMES),--spef $(corner)=$(CLOCK_SPEF_$(corner))) \
