@@ -52,8 +52,14 @@ buffer, 0.31 ns in the divider register (drive 2, now with the larger load
 of a drive-8 buffer), 0.12 ns in the divider buffer, 0.33 ns in the two
 muxes, 0.36 ns in the trunk, and 1.55 ns in the tree (six levels, a clock
 gate and three levels below it). The divider path itself became 0.03 ns
-shorter, so most of the 89 ps came from the tree. ``core_n`` meets its limit
-by 133 ps, short of the 150 ps that was aimed at.
+shorter, so most of the 89 ps came from the tree.
+
+These figures, like run route_4's, come from the layout tool's nominal
+extraction. The slow corner, where the limit binds, is extracted by sign-off
+with the capacitance at 1.12 times nominal, and there run route_4's tree
+reaches 3.102 ns (a miss by 102 ps, which the earlier check at nominal did
+not show). Run route_6 has this tree, and the check now reads the slow
+corner's parasitics (runs/route_6.rst).
 
 Sign-off
 --------
