@@ -9,15 +9,15 @@ notes give what the chip around it needs for its floorplan, timing and test. The
 and registers are in the interface specification, and the function in the
 specification.
 
-Figures marked route_4 come from the routed database of run route_4, the signed-off
-run. They will be renewed from the final run, so each stands in a table.
+Figures come from the routed database of run route_6, the signed-off run, unless a
+table names another run.
 
 Views
 -----
 
 ``make views`` writes the hand-off views from the final layout database into
 build/views and then reads each one back with the tool that takes it. On run
-route_4's database it took 3 minutes at 4 threads, in at most 1.6 GB.
+route_6's database it took 3 minutes at 3 threads, in at most 1.6 GB.
 
 ==============================  =================================  ==============
 view                            file in build/views                make target
@@ -43,9 +43,9 @@ netlists leave out the fill cells, which hold no devices.
 =======  ===================================  ==================================  ==============
 corner   cell libraries                       SRAM libraries                      RC
 =======  ===================================  ==================================  ==============
-slow     sg13g2_stdcell_slow_1p08V_125C       RM_IHPSG13_*_slow_1p08V_125C        nominal x1.11
+slow     sg13g2_stdcell_slow_1p08V_125C       RM_IHPSG13_*_slow_1p08V_125C        capacitance x1.12
 typ      sg13g2_stdcell_typ_1p20V_25C         RM_IHPSG13_*_typ_1p20V_25C          nominal
-fast     sg13g2_stdcell_fast_1p32V_m40C       RM_IHPSG13_*_fast_1p32V_m55C        nominal x0.89
+fast     sg13g2_stdcell_fast_1p32V_m40C       RM_IHPSG13_*_fast_1p32V_m55C        capacitance x0.88
 =======  ===================================  ==================================  ==============
 
 The abstract and the pin order are also committed, as views/dunajec_bf.lef and
@@ -87,33 +87,34 @@ The three SPEF files come from one OpenROAD session on the final DEF.
 ``extract_parasitics`` runs once with the platform's extraction rules
 (``rcx_patterns.rules``), which hold a single nominal model, as the stock flow's
 final report does. The typical file is that extraction as it is. For the slow
-corner ``adjust_rc`` then scales resistance, ground capacitance and coupling
-capacitance by 1.11, and for the fast corner by 0.89, since sign-off's corners lie
-about 11% either side of nominal. Each adjustment scales the nominal extraction,
-which the read-back confirms.
+corner ``adjust_rc`` then scales ground and coupling capacitance by 1.12, and for
+the fast corner by 0.88, with the resistance as extracted, which is how sign-off
+makes its slow and fast corners from the same rules. Each adjustment scales the
+nominal extraction, which the read-back confirms.
 
 ========  =======  ============  ============  ==================
 corner    factor   nets          capacitance   resistors, summed
 ========  =======  ============  ============  ==================
-slow      1.11     118,977       872.8 pF      23.65 Mohm
-typ       1.0      118,977       786.3 pF      21.30 Mohm
-fast      0.89     118,977       699.8 pF      18.96 Mohm
+slow      1.12     117,256       865.6 pF      21.19 Mohm
+typ       1.0      117,256       772.9 pF      21.19 Mohm
+fast      0.88     117,256       680.1 pF      21.19 Mohm
 ========  =======  ============  ============  ==================
 
-Timed with these files and the delivered SDCs on run route_4's database, the worst
-slack lies within 5 ps of sign-off's (build/views/work/slack_MODE.txt).
+The capacitance of each file equals sign-off's wire capacitance at that corner on the
+same database (run route_6). Timed with these files and the delivered SDCs, the worst
+slack lies within 4 ps of sign-off's (build/views/work/slack_MODE.txt):
 
 ==========================  ============  ===========
-slack                       these views   sign-off
+slack, run route_6          these views   sign-off
 ==========================  ============  ===========
-setup, wide, slow           +0.463 ns     +0.462 ns
-setup, narrow, slow         +1.148 ns     +1.150 ns
-setup, shift, slow          +0.484 ns     +0.484 ns
-hold, every mode, fast      +0.072 ns     +0.067 ns
+setup, wide, slow           +0.483 ns     +0.484 ns
+setup, narrow, slow         +1.214 ns     +1.211 ns
+setup, shift, slow          +0.594 ns     +0.596 ns
+hold, every mode, fast      +0.072 ns     +0.072 ns
 ==========================  ============  ===========
 
-The extraction that the layout flow's own reports use is another engine. It gives
-823.7 pF over the same nets at nominal, 4.8% more than the typical SPEF. With the
+The extraction that the layout flow's own reports use is another engine, and gave
+4.8% more capacitance than the typical SPEF on run route_4. With the
 typical SPEF and the netlist, OpenSTA finds 136 drivers without parasitics: the 128
 unused read-data outputs of the readout macros' A ports and the eight unread AHB
 inputs, none of which drives anything.
@@ -150,20 +151,18 @@ corners loaded, and the file ends with ``set_propagated_clock [all_clocks]``.
 ======  ======  ==============================================================
 mode    clock   reference pin
 ======  ======  ==============================================================
-wide    fabric  ``u_ahb_slave.u_handshake_sync.stage1[1]$_DFF_PN0_/CLK``
-narrow  fabric  ``u_ahb_slave.u_handshake_sync.stage1[1]$_DFF_PN0_/CLK``
-shift   none
+wide    fabric  ``u_ahb_slave.irq$_DFF_PN0_/CLK``
+narrow  fabric  ``u_ahb_slave.irq$_DFF_PN0_/CLK``
+shift   scan    ``g_unit[0].u_beam_unit.g_shadow[0].shadow[58]$_DFF_PN0_/CLK``
 ======  ======  ==============================================================
 
-Sign-off times one corner a session, so its helper picks a pin for each corner
-alone. Evaluated that way on run route_4's database with the SPEF above,
-``at_mean_arrival`` takes the same pin at the slow corner and
-``u_ahb_slave.hs_wdata[8]$_DFFE_PP_/CLK`` at the typical and fast corners, whose
-arrival differs from the delivered pin's by 1.0 ps and 1.8 ps. The AHB budgets of
-the delivered SDCs therefore lie within 2 ps of the ones that the block was signed
-off to. Read with the same slow-corner SPEF, ``constraints/wide.sdc`` and
-``dunajec_bf_wide.sdc`` gave the same worst setup and hold slack, and so did the
-two ``shift`` files.
+Sign-off times one corner a session and picks the reference pin for each corner
+alone. On run route_4's database that gave the same pin at the slow corner and another
+fabric register at the typical and fast corners, whose arrival differed from the
+delivered pin's by 1.0 ps and 1.8 ps, so the AHB budgets of the delivered SDCs lie
+within 2 ps of the ones that the block was signed off to. On run route_6 the worst
+slack through the delivered SDCs equals sign-off's within 4 ps in every mode (table
+above).
 
 Pin order
 ---------
@@ -227,7 +226,7 @@ the pin placer orders the pins inside it, so the order can change from one run t
 next:
 
 ===========  ======  =======================  ===============  ==================================
-group        edge    window in the floorplan  placed, route_4  ports
+group        edge    window in the floorplan  placed, route_6  ports
                                               (um)
 ===========  ======  =======================  ===============  ==================================
 core clock   south   35 to 95 um from the     x 73 to 94       ``clk_core``, ``rst_core_n``,
@@ -287,39 +286,36 @@ clocked at that mean. The limits (3.0 ns and 0.6 ns of skew for the core clock,
 2.7 ns and 0.5 ns for the sample and fabric clocks) bind at the slow corner only, and
 the other corners are information.
 
-Run route_4, all times in ns. Earliest, mean, latest and skew come from ``make
-clock-table`` (the layout tool's timer on the routed database). The sign-off mean and
-port skew come from ``signoff run --only clocks`` on the same DEF (sign-off's timer
-and extraction). Port skew is the largest distance of a port register's arrival from
-the mean. ``sample`` and ``fabric`` give the same figures in ``wide`` and ``narrow``.
+Run route_6, all times in ns. Earliest, mean, latest and skew come from ``make
+clock-table`` (the layout tool's timer on the routed database, with the SPEF of each
+corner from the views and the 5% late derate). The sign-off mean and port skew come from
+sign-off's clocks check on the same DEF, which takes the mean without the derate. Port
+skew is the largest distance of a port register's arrival from the mean. ``sample``
+and ``fabric`` give the same figures in ``wide`` and ``narrow``.
 
 ===============  =======  ========  =====  ======  =====  ===============  =========
 clock (mode)     corner   earliest  mean   latest  skew   sign-off mean    port skew
 ===============  =======  ========  =====  ======  =====  ===============  =========
-core_w (wide)    slow     2.061     2.213  2.349   0.288  2.230
-core_w (wide)    typical  1.334     1.427  1.513   0.179  1.440
-core_w (wide)    fast     0.921     0.980  1.033   0.112  0.991
-core_n (narrow)  slow     2.667     2.819  2.956   0.288  2.806
-core_n (narrow)  typical  1.716     1.810  1.896   0.179  1.801
-core_n (narrow)  fast     1.175     1.233  1.286   0.112  1.230
-sample           slow     1.409     1.425  1.466   0.057  1.398            0.024
-sample           typical  0.896     0.910  0.924   0.028  0.894            0.022
-sample           fast     0.608     0.616  0.629   0.021  0.608            0.017
-fabric           slow     1.076     1.100  1.170   0.095  1.088            0.058
-fabric           typical  0.688     0.703  0.756   0.068  0.695            0.037
-fabric           fast     0.472     0.481  0.522   0.050  0.475            0.024
-scan (shift)     slow     1.991     2.150  2.356   0.365  2.168
-scan (shift)     typical  1.291     1.388  1.520   0.230  1.403
-scan (shift)     fast     0.894     0.954  1.056   0.162  0.968
+core_w (wide)    slow     2.238     2.332  2.454   0.216  2.220
+core_w (wide)    typical  1.449     1.513  1.575   0.126  1.440
+core_w (wide)    fast     0.998     1.044  1.098   0.099  0.994
+core_n (narrow)  slow     2.788     2.882  3.004   0.216  2.744
+core_n (narrow)  typical  1.796     1.859  1.921   0.126  1.771
+core_n (narrow)  fast     1.230     1.276  1.329   0.099  1.215
+sample           slow     1.546     1.563  1.579   0.034  1.488            0.016
+sample           typical  0.983     0.998  1.010   0.027  0.952            0.015
+sample           fast     0.672     0.682  0.695   0.023  0.649            0.008
+fabric           slow     1.044     1.068  1.124   0.080  1.015            0.050
+fabric           typical  0.668     0.684  0.729   0.061  0.651            0.031
+fabric           fast     0.457     0.469  0.504   0.047  0.446            0.021
+scan (shift)     slow     2.139     2.241  2.499   0.360  2.134
+scan (shift)     typical  1.389     1.457  1.613   0.224  1.387
+scan (shift)     fast     0.961     1.010  1.124   0.163  0.961
 ===============  =======  ========  =====  ======  =====  ===============  =========
 
-For now ``make clock-table`` reads the same parasitics at every corner, the nominal
-extraction of run route_4 (build/flow/narrow.spef). The hand-off views will bring one
-SPEF a corner, which ``CLOCK_SPEF_slow``, ``CLOCK_SPEF_typ`` and ``CLOCK_SPEF_fast``
-then name. Sign-off extracts with maximum RC at the slow corner and
-minimum RC at the fast one, and its means lie within 0.03 ns of ours. ``core_n``
-meets its limit by 44 ps. The scan clock reaches all three trees through the test
-muxes, so its skew is the spread between the trees.
+``core_n`` misses its 3.0 ns limit by 4 ps at the slow corner, a miss that the project
+lists as open. The scan clock reaches all three trees through the test muxes, so its
+skew is the spread between the trees.
 
 Port budgets
 ------------
@@ -380,15 +376,15 @@ block and TopVia2 arrays at each crossing of a block strap of the same net. The 
 has no other supply entry.
 
 The static IR-drop budget is 3% a rail, shared between the block and the chip.
-Sign-off (``signoff run --only ir`` on the DEF of run route_4) fed the block over all
-its TopMetal1 pin shapes at once as ideal supplies, at the power of the W workload
-(214.3 mW) at the typical corner (1.20 V):
+Sign-off's ir check on run route_6 fed the block over all its TopMetal1 pin shapes
+at once as ideal supplies, at the power of the W workload (230.3 mW) at the typical
+corner (1.20 V):
 
 =====  ===================================  =========================
-rail   block's own drop, route_4 sign-off   left to the chip's grid
+rail   block's own drop, route_6 sign-off   left to the chip's grid
 =====  ===================================  =========================
-VDD    0.062% (0.748 mV)                    2.938% (35.25 mV)
-VSS    0.049% (0.589 mV)                    2.951% (35.41 mV)
+VDD    0.059% (0.712 mV)                    2.941% (35.29 mV)
+VSS    0.065% (0.781 mV)                    2.935% (35.22 mV)
 =====  ===================================  =========================
 
 The chip's share counts from its bumps or pads to the block's TopMetal1 straps,
@@ -471,7 +467,7 @@ Chains
 ~~~~~~
 
 The eight chains hold 29,877 scan flops, stitched by location. Their lengths are
-those of run route_4's stitch report, which a trace of the netlist from each
+those of run route_6's stitch report, which a trace of the netlist from each
 ``scan_out`` back to its ``scan_in`` (tests/scan_chains.py) confirms:
 
 ======  ======  ===================================================
@@ -486,8 +482,8 @@ chain   length  trees, in shift order
 Each lockup latch (``sg13g2_dllrq_1``) is open while the launching tree's clock is low
 and holds the bit for half a cycle where the chain passes to the next tree.
 ``scan_lockup_0`` stands beside the last sample-tree flop of chain 0 and
-``scan_lockup_1`` beside the last core-tree flop of chain 7, in run route_4 at (42.7,
-2026.1) um and (819.8, 2113.0) um. Every chain ends on a flop with a reset, chain 7 on
+``scan_lockup_1`` beside the last core-tree flop of chain 7, in run route_6 at (49.0,
+2018.5) um and (820.3, 2128.1) um. Every chain ends on a flop with a reset, chain 7 on
 ``u_ahb_slave.u_irq_sync.stage2``. The 378 clock gates pass the clock while
 ``scan_en`` is high.
 
@@ -509,26 +505,24 @@ signal                                    timing
 The chip's pads and wiring shift these figures, and the chip's test timing must bring
 them back to the block's pins.
 
-Sign-off's ``shift`` mode times, at every corner, the shift paths from flop to flop and
-through the lockup latches (route_4: setup slack 0.484 ns at the slow corner, hold
-slack 0.067 ns at the fast one). It bounds ``scan_in`` to the first flop and the last
-flop to ``scan_out`` by 6.0 ns each, clock insertion included on the ``scan_out``
-side, and the other outputs likewise. ``scan_out`` is therefore settled 6.0 ns after
-the rising edge at the pin, well before the strobe window from 33 ns to 35 ns, and
-holds until after the next edge.
+Sign-off's ``shift`` mode times, at every corner, the shift paths from flop to flop
+and through the lockup latches, and the scan pins against the tester's timing. The
+delays count from the mean scan arrival at the registers, which lies 0 to 3.0 ns
+after the pin's edge, so the windows above are widened by that spread (inputs 5.0 to
+12.0 ns, outputs at most 10.0 ns and at least 5.0 ns before the next edge), as the
+specification's section "Scan pin timing" derives. Run route_6 met them with a worst
+setup slack of 0.596 ns at the slow corner and a worst hold slack of 0.072 ns at the
+fast one, both on paths inside the chains.
 
 What was not timed, and what pattern generation must do about it:
 
 * ``scan_en`` is held at 1 in ``shift`` and at 0 in ``wide`` and ``narrow``, so no
   mode times its changes. It reaches every scan flop and clock gate through a buffer
   tree. The chip's test timing must time it against the window above.
-* No check covers the hold of ``scan_in`` at the first flop of each chain. It rests
-  on ``scan_in`` changing 8 ns after the edge at the earliest, against a scan
-  insertion of at most 2.356 ns.
 * The capture cycle (``scan_en`` low with ``clk_scan`` running) is no sign-off mode.
   In capture the core, sample and fabric trees all hang on ``clk_scan``, and their
-  sinks spread over the scan clock's skew in the table above (0.365 ns at the slow
-  corner, 0.162 ns at the fast one). Paths inside one tree are timed in ``wide`` and
+  sinks spread over the scan clock's skew in the table above (0.360 ns at the slow
+  corner, 0.163 ns at the fast one). Paths inside one tree are timed in ``wide`` and
   ``narrow`` at a shorter period. The paths between trees (the FIFO pointers and
   words, the register handshake, the status and interrupt levels) are asynchronous
   in use, bounded in delay and never checked for hold, so in capture a crossing path
@@ -554,10 +548,8 @@ No test patterns were generated, so the fault coverage is not known.
 Not checked
 -----------
 
-* The clock table's typical and fast figures read the nominal parasitics, not one
-  extraction a corner.
-* The tester timing itself. ``scan_en`` is timed in no mode, and ``scan_in`` and
-  ``scan_out`` only within the 6.0 ns bounds above.
+* The changes of ``scan_en``, which is constant in every sign-off mode. The flow's
+  constraints time it against the tester's window, but sign-off does not.
 * The capture cycle, and patterns of any kind.
 * The static IR drop is the block's own, fed from all its TopMetal1 pins at once, not
   from the chip's bumps or pads. Current density was not judged.

@@ -562,27 +562,30 @@ The W path is about 0.4 ns shorter. The trunk runs on Metal4 and Metal5 at doubl
 width and spacing from the corner to the centre of the sinks, the macro clock pins hang
 on the register tree, and the north-east branch has no clock gate.
 
-Run route_4 (runs/route_4.rst) spends the N path to its latest register
-(``u_weight_gen.u_model_ram.rdata_q``, routed and extracted, slow corner, late) as
-follows:
+Run route_6 (runs/route_6.rst) spends the N path to its latest register (a weight
+register of unit 0, behind its clock gate) as follows, routed and extracted at the slow
+corner with its maximum RC, late:
 
 ==========================================  =====
 item                                        ns
 ==========================================  =====
-pin and the buffer of the divider's clock   0.19
-divider clock-to-output                     0.30
-divider buffer (the generated clock's pin)  0.16
-two glitch-free muxes, NAND2 of drive 2     0.33
-trunk of two buffers, 2.2 mm to the centre  0.33
-nine levels of the tree builder             1.65
-total (limit 3.0)                           2.96
+pin and the buffer of the divider's clock   0.20
+divider clock-to-output (drive 2)           0.31
+divider buffer (drive 8)                    0.12
+two glitch-free muxes, NAND2 of drive 2     0.32
+trunk of two buffers, 2.2 mm to the centre  0.39
+seven levels of the tree builder            1.21
+clock gate and one leaf level               0.45
+total (limit 3.0)                           3.00
 ==========================================  =====
 
-The budget's two leaf levels became nine. The 28,593 sinks need at least five levels
-at the kit's fan-out limit of 8, and the builder reaches the clock gates (378 in the
-design) about 0.9 ns before their last registers, so the ungated branches are built as deep as the
-gated ones. The W path is 0.61 ns shorter (2.35 ns). Sample and fabric
-trees stay local to their edges (2.7 ns insertion, 0.5 ns skew).
+The budget's two leaf levels became eight buffer levels and a clock gate. The 28,593
+sinks need at least five levels at the kit's fan-out limit of 8, and the builder
+reaches the clock gates (378 in the design) about 0.9 ns before their last registers,
+so the ungated branches are built as deep as the gated ones. The total is 3.004 ns,
+4 ps over the limit, and the project's own check lists it as a miss. The W path is 0.55 ns
+shorter (2.454 ns). Sample and fabric trees stay local to their edges (1.58 and
+1.12 ns insertion, 0.03 and 0.08 ns skew, against 2.7 and 0.5 ns).
 
 Scan pin timing
 ~~~~~~~~~~~~~~~
