@@ -510,9 +510,11 @@ and through the lockup latches, and the scan pins against the tester's timing. T
 delays count from the mean scan arrival at the registers, which lies 0 to 3.0 ns
 after the pin's edge, so the windows above are widened by that spread (inputs 5.0 to
 12.0 ns, outputs at most 10.0 ns and at least 5.0 ns before the next edge), as the
-specification's section "Scan pin timing" derives. Run route_6 met them with a worst
-setup slack of 0.596 ns at the slow corner and a worst hold slack of 0.072 ns at the
-fast one, both on paths inside the chains.
+specification's section "Scan pin timing" derives. Sign-off passed ``shift`` at every
+corner on run route_6. Timed with the same constraints and the views' slow SPEF at the
+slow corner, the scan pins have ample slack: ``scan_in`` 24.1 ns for setup and 5.3 ns
+for hold at the chain heads, ``scan_out`` 26.8 ns and 5.7 ns, and the functional
+outputs 27.2 ns and 5.5 ns.
 
 What was not timed, and what pattern generation must do about it:
 

@@ -1,5 +1,38 @@
-Power in N, run route_4
-=======================
+Power in N, runs route_4 and route_6
+====================================
+
+Run route_6, the signed-off database, with the same targets and workloads as
+below (``make power-narrow``, ``make power-wide``, ``make power-compare`` and
+``make clock-power-split`` on its build), all items of the power check passed:
+
+================  ========  ========  =======
+mW, run route_6   W         N         N / W
+================  ========  ========  =======
+total             230.323   121.293   0.527
+clock             57.671    31.504    0.546
+internal          182.638   96.190    0.527
+switching         47.647    25.067    0.526
+leakage           0.037     0.037     1.000
+================  ========  ========  =======
+
+==================================  =======  =======
+mW, run route_6                     W        N
+==================================  =======  =======
+core tree below the rate mux        56.681   30.773
+clk_core to the muxes, with divider 0.062    0.054
+sample tree                         0.519    0.260
+fabric tree                         0.435    0.435
+all trees                           57.697   31.522
+sign-off's clock figure             57.671   31.504
+==================================  =======  =======
+
+Its core tree, built from buffers of drive 8 and 16 only, takes 15.4 mW more
+than run route_4's in W and 8.4 mW more in N. The ratio of N to W is the same
+as in run route_4 (0.546 against 0.549), for the reasons given below, which
+come from run route_4's analysis and hold for run route_6 too.
+
+Run route_4
+-----------
 
 In N the core tree runs on the divided clock at 12.218 ns, so its clock power
 should fall to about half of W's. We measured it with sign-off's own power

@@ -105,6 +105,9 @@ fabric    both     1.170       0.095    2.7 / 0.5
 ========  =======  ==========  =======  ==========
 
 ``core_n`` passes by 44 ps. Sign-off's mean arrival of ``core_n`` is 2.81 ns.
+These figures come from the layout tool's nominal extraction. Read later with the slow
+corner's parasitics, whose capacitance is 1.12 times nominal as in sign-off, this tree
+reaches 3.102 ns for ``core_n`` and misses the limit (runs/route_6.rst).
 
 Own checks
 ----------

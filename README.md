@@ -10,62 +10,64 @@ corner (1.08 V, 125 C) in the modes `wide` (L5), `narrow` (C/A) and `shift` (sca
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed database of run route_4 (runs/route_4.rst): Metal4 and
+The picture is the routed database of run route_6 (runs/route_6.rst): Metal4 and
 Metal5 over the cells, with the dump store and map accumulation macros along the
 south-east edge, the readout macros in the north-east and the beam model macro in the
-north-west. doc/placed.png is its placement, as a map of cell density, and
-doc/placed_units.png the same placement coloured by unit (specification, "Floorplan").
-
-## Status
-
-The whole sign-off (`signoff run signoff/dunajec_bf.toml`) ended **SIGNOFF PASS** on the
-routed database of run route_4 (29 checks passed, in the modes `wide`, `narrow` and
-`shift` at the slow, typical and fast corners), and the project's own checks of the same
-database all passed. signoff/pending lists nothing. The RTL is frozen.
-
-## RTL freeze
-
-The RTL is frozen at commit 0d64149 ("AHB slave: the reset branch no longer depends
-on the slave's own state"), the last change that a failing test called for (the
-four-state reset run of the routed netlist, runs/scan_shift.rst). Any later RTL change
-needs a reason from a report, a review or a failing test, and is listed here.
-
-| figure at the freeze | value | source |
-|---|---|---|
-| synthesized cells | 90,867 (29,898 registers) | synthesis of run route_4, sign-off's count |
-| synthesized cell area | 2,069,623 um2 of standard cells, plus 831,464 um2 of SRAM macros | synthesis of run route_4 |
-| placed cells | 107,068 cells in 2,612,699 um2 at detailed placement; 121,520 cells in 2,790,046 um2 routed, with the clock trees and repairs | run route_4, detailed placement |
-| die outline | 2600.64 x 2177.28 um (core 2540.16 x 2116.80 um, 1.200:1) | floorplan: cells with every flop as a scan flop, plus macros, at 62% |
-
-No RTL change was made after the freeze.
+north-west. doc/placed.png is its placement as a map of cell density, and
+doc/placed_units.png the same placement coloured by unit (specification, "Placement by
+unit").
 
 ## Targets and results
 
-Figures are from run route_4 (runs/route_4.rst): the flow of commit ec9fcbd on the RTL
-of commit 0d64149, the whole sign-off run on its routed DEF and GDS, and the project's
-own checks on the same database. No RTL, constraint, synthesis or layout script changed
-after commit ec9fcbd; later commits add tests, records and documents.
-Timing is sign-off's, extracted, with 5% OCV.
+Figures are from run route_6 (runs/route_6.rst): `make signoff` from a clean clone of
+commit 616196e, which built the layout, ran the whole sign-off on its DEF and GDS
+and then the project's own checks on the same database. Timing is sign-off's,
+extracted at each corner, with 5% OCV.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner | 6.109 ns (163.68 MHz) | setup slack +0.462 (wide), +1.150 (narrow), +0.484 (shift) ns; no negative slack at any corner | sign-off slack |
-| hold, every corner | no violation | +0.067 ns worst (fast corner) | sign-off slack |
+| core clock, slow corner | 6.109 ns (163.68 MHz) | setup slack +0.484 (wide), +1.211 (narrow), +0.596 (shift) ns; no negative slack at any corner | sign-off slack |
+| hold, every corner | no violation | +0.072 ns worst (fast corner) | sign-off slack |
 | throughput | 4 core cycles a word | 4 | bench workload run |
 | lag updates a word | 256 | 256 | bench workload run |
-| core insertion, W and N | 3.0 ns, skew 0.6 ns | W 2.349 ns, N 2.956 ns, skew 0.288 ns | `make clock-insertion` |
-| sample and fabric insertion | 2.7 ns, skew 0.5 ns | 1.466 / 1.170 ns, skew 0.057 / 0.095 ns | `make clock-insertion` |
+| FIFO output to accumulator | at most 10 core cycles, both rates | 6, 7, 8 and 9 cycles for a unit's beams 0 to 3, the last term taken at the tenth edge | assertions in the lag correlator, in every bench run |
+| core insertion, W and N | 3.0 ns, skew 0.6 ns | W 2.454 ns, **N 3.004 ns, 4 ps over**, skew 0.216 ns (slow corner, its maximum RC, 5% late derate) | `make clock-insertion`, listed in signoff/pending |
+| sample and fabric insertion | 2.7 ns, skew 0.5 ns | 1.579 / 1.124 ns, skew 0.034 / 0.080 ns | `make clock-insertion` |
+| clock uncertainty, setup / hold | core_w 0.183 / 0.05, core_n 0.367 / 0.05, sample 0.733 (W) and 1.466 (N) / 0.05, fabric 0.3 / 0.05, scan 1.2 / 0.05 ns | as specified in every mode | sign-off sdc |
+| sample bus budget | data changes 2 to 11 ns (W), 2 to 22 ns (N) after `clk_smp` at the pin | as specified, met at every corner | sign-off sdc and slack |
+| AHB-Lite and irq budget | 4.5 ns in, 4.0 ns out, against the mean fabric arrival | as specified, met; port registers within 0.050 ns of the mean | sign-off sdc, slack and clocks |
+| scan pins | tester drives 8 to 12 ns after the `clk_scan` edge, strobes at 34 ns | met in `shift` at every corner, with the windows widened by the tree's spread | sign-off sdc and slack |
+| pin sides | sample bus west, AHB-Lite and irq north, scan south, clocks and resets at the south-west corner | 131 pins west, 98 north, 21 south, none east; clock pins 73 to 94 um from the corner | `make check-floorplan`, views/pin_order.csv |
+| routing layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal wire above Metal5, no supply above TopMetal1, supply pins on TopMetal1 | sign-off routing and grid |
+| outline | fixed at RTL freeze, die at most 5,663,000 um2 | 2600.64 x 2177.28 um, 5,662,321 um2 (core 2540.16 x 2116.80 um) | sign-off goals |
 | mode switches | 16 at random phase, no phase under half a W period, correct dumps | four seeds pass: shortest phase 3.054 ns, 17 dump maps each | `make mode-switch` |
-| scan | eight chains within one flop, entered with `clk_core` stopped | 3,735 and 3,734 flops, two lockup latches, every chain shifts | `make scan-shift` |
+| scan | eight chains within one flop, entered with `clk_core` stopped | 3,735 and 3,734 flops, two lockup latches, every chain shifts with the tester's timing | `make scan-shift` |
 | four-state reset | no control output unknown after reset | none, on the RTL and on the routed netlist | `make reset-xcheck` |
-| static IR drop | 3% a rail | 0.06% | sign-off ir |
+| static IR drop | 3% a rail | 0.065% | sign-off ir |
 | DRC, LVS, antennas, routing | clean | clean, 0 router violations | sign-off |
 | equivalence, routed netlist to RTL | proved | proved (scan held off) | sign-off equiv, `make ci` |
-| size | about 110,000 cells | 90,867 synthesized, 121,520 routed | sign-off size |
-| outline | 62% at 1.2:1 | core 2540.16 x 2116.80 um, 67.4% used after routing | floorplan, sign-off |
+| size | about 110,000 cells | 90,867 synthesized, 119,799 placed and routed | sign-off size and placement |
 | coverage | 90% of lines and branches | 99.5% / 99.0% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30 (90%), control 100%; the three survivors fail unit tests | sign-off mutants, `make mutant-answers` |
-| power | | 214.3 mW in the W workload (clock 42.4 mW); 112.7 mW in N on the narrow case (clock 23.3 mW) | sign-off power, `make power-narrow` (runs/power_narrow.rst) |
+| power | N halves clock power | W workload 230.3 mW (clock 57.7 mW); narrow case 121.3 mW (clock 31.5 mW, 0.55 of W's) | sign-off power, `make power-narrow` (runs/power_narrow.rst) |
+
+## Release 1.0
+
+Release 1.0 is commit 616196e. `make signoff SIGNOFF_FLAGS="--record -j 8"` from a
+clean clone of it, with build/ empty, rebuilt the layout in 62 minutes in all and ended
+**SIGNOFF PASS** (30 checks passed, none failed; frozen, levels, faults and record not
+applicable), and the project's own checks then passed 11 of 11 with the clock insertion
+check as its one listed miss, and every damaged view failed its read-back. Its final DEF
+is byte for byte the one built in the working copy. Later commits change only records
+and documents.
+
+`make views` builds the hand-off views into build/views/ and reads each one back: the
+GDS, the LEF abstract, the routed netlist with and without supply pins, SPEF at the
+slow, typical and fast corners, Liberty timing models of `wide` and `narrow` at each
+corner, a standalone SDC for each mode, and the pin order. The abstract and the pin
+order are also committed (views/), and sign-off holds them to the build. The
+integration notes (doc/integration.rst) describe each view and what the chip must
+provide.
 
 ## What is closed and what is open
 
@@ -78,17 +80,23 @@ Closed:
   pass, with coverage and mutants as above. Each surviving mutant is caught by a unit
   test (`make mutant-answers`).
 - The flow from synthesis through floorplan, scan, placement, clock trees, routing,
-  ECO stage and GDS, rebuilt from a clean checkout, and the whole sign-off on it.
-- The project's own checks: floorplan and scan targets, clock insertion and skew, scan
-  shift through all eight chains, four-state reset runs of the RTL and the routed
-  netlist, the mode-switch simulation of the routed netlist, and the core reset case
-  with every SRAM's contents scrambled at the reset (`make memory-scramble`).
+  ECO stage and GDS, rebuilt from a clean checkout, the whole sign-off on it, and the
+  hand-off views.
+- The project's own checks: floorplan and scan targets, scan shift through all eight
+  chains with the tester's timing, four-state reset runs of the RTL and the routed
+  netlist, the mode-switch simulation of the routed netlist, the core reset case with
+  every SRAM's contents scrambled at the reset (`make memory-scramble`), and the views'
+  read-back.
 - RTL freeze.
 
 Open, or not checked:
 
-- `core_n` insertion meets its 3.0 ns limit by 44 ps only; a change to the clock tree
-  or the floorplan can lose it.
+- `core_n` insertion misses its 3.0 ns limit by 4 ps (3.004 ns) at the slow corner with
+  its maximum RC and the 5% late derate, and stands in signoff/pending. The check had
+  read the nominal extraction before, where run route_4 passed by 44 ps; at the slow
+  corner's RC run route_4 reached 3.102 ns. The tree of run route_6 gained 98 ps on
+  it, short of the 150 ps of margin that was aimed at, and costs 15 mW more clock
+  power (runs/route_5.rst, runs/route_6.rst).
 - `BEAMS` = 12 does not build, since the memory wrappers do not take the 512-word
   macros that it needs. `BEAMS` = 8 came nearest the planned 110,000 cells
   (runs/synth_1.rst).
@@ -100,9 +108,25 @@ Open, or not checked:
   argument and the clock and reset unit test, not on a formal proof
   (runs/route_4.rst).
 - Gate simulation and the mode-switch run are at zero delay.
-- Clock power in N is 0.55 of W's, not half, mainly because the narrow case
-  runs its first 27 us at the W rate before the host selects N
-  (runs/power_narrow.rst). A run at N throughout was not measured.
+- The changes of `scan_en` and the capture cycle of scan test are timed in no
+  sign-off mode, and no test patterns were generated (doc/integration.rst).
+- Clock power in N is 0.55 of W's, not half, mainly because the narrow case runs its
+  first 27 us at the W rate before the host selects N (runs/power_narrow.rst). A run at
+  N throughout was not measured.
+
+## RTL freeze
+
+The RTL is frozen at commit 0d64149 ("AHB slave: the reset branch no longer depends
+on the slave's own state"), the last change that a failing test called for (the
+four-state reset run of the routed netlist, runs/scan_shift.rst). No RTL change was
+made after the freeze.
+
+| figure at the freeze | value | source |
+|---|---|---|
+| synthesized cells | 90,867 (29,898 registers) | synthesis, sign-off's count |
+| synthesized cell area | 2,069,623 um2 of standard cells, plus 831,464 um2 of SRAM macros | synthesis |
+| placed cells | 107,068 cells in 2,612,699 um2 at detailed placement; 121,520 cells in 2,790,046 um2 routed, with the clock trees and repairs | run route_4 |
+| die outline | 2600.64 x 2177.28 um (core 2540.16 x 2116.80 um, 1.200:1) | floorplan: cells with every flop as a scan flop, plus macros, at 62% |
 
 ## Using it
 
@@ -116,19 +140,20 @@ the flow at full size from synthesis through detailed routing with its checks an
 equivalence proof of the routed netlist, the early sign-off on the placed design, and
 the project's own checks of the routed design (floorplan and scan targets, clock
 insertion, scan shift, four-state reset runs of the RTL and the routed netlist, and the
-mode-switch simulation), each with its bad input where it has one. It prints
-`N passed, N failed` last. From a clean clone of commit d1febdb, `.ci/run` passed all
-21 steps in 35 minutes here, and its flow rebuilt the final DEF of run route_4 byte for
-byte (`make gds` then gave a GDS of the same size).
+mode-switch simulation), each with its bad input where it has one. A check whose miss
+stands in signoff/pending is printed as MISS and counts as neither passed nor failed.
+It prints `N passed, N failed` last. A clean clone of commit d1febdb passed all 21
+steps through `.ci/run` in 35 minutes, before the views and the present clock tree.
 
-`make signoff` rebuilds the layout to GDS and runs the whole sign-off command and then
-the own checks (`scripts/check.sh own`); it fails if either does. Other targets:
-`synth`, `synth-units`, `place`, `route`, `final`, `gds`, `clock-insertion`,
-`scan-shift`, `reset-xcheck`, `mode-switch`, `memory-scramble`, `mutant-answers`, `picture`,
-`layout-picture`, `unit-picture`, `power-wide`, `power-narrow`, `power-compare`,
-`power-compare-bad`, `clock-power-split`, `core-clock-count`, and `views` and `views-bad`
-for the hand-off views (doc/integration.rst), which `make signoff` builds first. Stages
-rerun when the content of their inputs changes.
+`make signoff` rebuilds the layout to GDS, builds the views, runs the whole sign-off
+command, the own checks (`scripts/check.sh own`) and the views' bad inputs, and fails
+if any of them does; `SIGNOFF_FLAGS` passes options such as `--record`. `make release`
+runs sign-off's release bars on the same database. Other targets: `synth`,
+`synth-units`, `place`, `route`, `final`, `gds`, `views`, `views-bad`, `views-update`,
+`clock-insertion`, `clock-table`, `scan-shift`, `reset-xcheck`, `mode-switch`,
+`memory-scramble`, `mutant-answers`, `picture`, `layout-picture`, `unit-picture`,
+`power-wide`, `power-narrow`, `power-compare`, `clock-power-split` and
+`core-clock-count`. Stages rerun when the content of their inputs changes.
 
 The project needs the machine's `signoff` command, which is its sign-off; only SIGNOFF
 PASS is signed off. The synthesis, place-and-route, simulation and equivalence tools,
@@ -138,9 +163,11 @@ read from `$PDK_ROOT` and the layout platform from `$FLOW_HOME`.
 ## Documents
 
 - doc/plan.rst: the specification, with the floorplan, clocking and budgets.
-- doc/interface.rst: ports, registers, reset behaviour and host sequences.
+- doc/interface.rst: ports, registers, reset behaviour, scan test and host sequences.
 - doc/design_review.rst: the review table with the test or run that covers each case.
-- doc/integration.rst: notes for chip integration, test mode entry among them.
+- doc/integration.rst: notes for chip integration: views, pins, clocks by corner, port
+  budgets, supply, layers, sequences and test.
 - runs/: each deciding run (runs.csv, and a short record a run), sign-off figures in
   runs/signoff.csv.
+- views/: the committed LEF abstract and pin order, generated by `make views`.
 - tests/cases/README.rst: the bench cases, generated by the reference model.
