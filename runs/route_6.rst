@@ -76,6 +76,51 @@ against 3.0 ns. The mode-switch run passed all four seeds with 17 dump maps each
 a shortest phase of 3.054 ns at the rate mux output.
 
 
+Release run
+-----------
+
+``make release`` (``signoff run signoff/dunajec_bf.toml --release``) ran on the same
+database from a clean clone of commit 641b278, which adds records and documents to
+commit 616196e, with the build folder of the run above. It built nothing again and
+compared the figures with the renewed runs/signoff.csv. It took 57 minutes on seven
+cores (``-j 6``) beside a CI run::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 26 s
+    PASS  structure    7 of 7 items passed, 94 s
+    PASS  antenna      1 of 1 items passed, 324 s
+    PASS  grid         7 of 7 items passed, 406 s
+    PASS  equiv        6 of 6 items passed, 466 s
+    PASS  placement    3 of 3 items passed, 467 s
+    PASS  crossings    13 of 13 items passed, 660 s
+    PASS  electrical   28 of 28 items passed, 1091 s
+    PASS  parasitics   3 of 3 items passed, 1095 s
+    PASS  corners      15 of 15 items passed, 1100 s
+    PASS  slack        60 of 60 items passed, 1102 s
+    PASS  bench        18 of 18 items passed, 1138 s
+    PASS  coverage     3 of 3 items passed, 2068 s
+    PASS  exceptions   3 of 3 items passed, 2267 s
+    PASS  clocks       21 of 21 items passed, 2269 s
+    PASS  constrained  26 of 26 items passed, 2269 s
+    PASS  sdc          35 of 35 items passed, 2269 s
+    PASS  lvs          12 of 12 items passed, 2401 s
+    PASS  routing      6 of 6 items passed, 2707 s
+    PASS  macros       15 of 15 items passed, 2920 s
+    PASS  gatesim      24 of 24 items passed, 2976 s
+    PASS  drc          3 of 3 items passed, 3007 s
+    PASS  power        5 of 5 items passed, 3008 s
+    PASS  mutants      2 of 2 items passed, 3266 s
+    PASS  rtl          7 of 7 items passed, 3372 s
+    PASS  ir           2 of 2 items passed, 3388 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dunajec_bf: 31 passed; not applicable: frozen, levels, faults
+
 Results
 -------
 

@@ -58,8 +58,10 @@ clean clone of it, with build/ empty, rebuilt the layout in 62 minutes in all an
 **SIGNOFF PASS** (30 checks passed, none failed; frozen, levels, faults and record not
 applicable), and the project's own checks then passed 11 of 11 with the clock insertion
 check as its one listed miss, and every damaged view failed its read-back. Its final DEF
-is byte for byte the one built in the working copy. Later commits change only records
-and documents.
+is byte for byte the one built in the working copy. `make release` (sign-off with
+`--release`) on the same database then ended **SIGNOFF PASS** too, with 31 checks
+passed, the record check among them, and nothing open. Later commits change only
+records and documents.
 
 `make views` builds the hand-off views into build/views/ and reads each one back: the
 GDS, the LEF abstract, the routed netlist with and without supply pins, SPEF at the
@@ -142,8 +144,9 @@ the project's own checks of the routed design (floorplan and scan targets, clock
 insertion, scan shift, four-state reset runs of the RTL and the routed netlist, and the
 mode-switch simulation), each with its bad input where it has one. A check whose miss
 stands in signoff/pending is printed as MISS and counts as neither passed nor failed.
-It prints `N passed, N failed` last. A clean clone of commit d1febdb passed all 21
-steps through `.ci/run` in 35 minutes, before the views and the present clock tree.
+It prints `N passed, N failed` last. A clean clone of commit 641b278 passed `.ci/run`
+in 34 minutes here (20 passed, 0 failed, with the clock insertion check as its listed
+MISS), and its flow rebuilt the final DEF of run route_6 byte for byte.
 
 `make signoff` rebuilds the layout to GDS, builds the views, runs the whole sign-off
 command, the own checks (`scripts/check.sh own`) and the views' bad inputs, and fails
