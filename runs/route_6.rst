@@ -237,8 +237,8 @@ behind its clock gate (specification, "Clock insertion budget", gives the path).
 Sign-off's own mean arrival of ``core_n`` at the slow corner is 2.744 ns, without
 the derate.
 
-Trials on run route_6's placement, each routed and measured at nominal RC against
-run route_6's 2.865 ns:
+Trials on run route_6's placement, each routed and measured against run route_6's
+2.865 ns at nominal RC, or its 3.004 ns at the slow corner's RC where the row says so:
 
 ===============================================  ==========  ==============================
 trial                                            core_n      result
@@ -250,6 +250,10 @@ for every clock net above the leaves
 copies of clock gates allowed                    unchanged   the builder made no copy
 (judged at the clock tree stage)
 the 97 latest clock gates moved up one level     3.063 ns    later, skew 0.373 ns
+(slow corner's RC)
+skew bound of the builder 0.15 ns, not 0.25      3.216 ns    later
+(slow corner's RC)
+trunk of one buffer, not two                     3.124 ns    later, skew 0.165 ns
 (slow corner's RC)
 ===============================================  ==========  ==============================
 
