@@ -35,7 +35,7 @@ RTL_FILES  = $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json,sys; pri
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .PHONY: all check unit-test synth synth-units floorplan place congestion picture unit-picture early check-floorplan check-floorplan-bad clock-reset-test \
-        clock-tree route eco final gds layout-picture clock-insertion clock-insertion-bad clock-table clock-table-bad routed-checks equiv \
+        clock-tree route eco final gds layout-picture gate-copies-bad clock-insertion clock-insertion-bad clock-table clock-table-bad routed-checks equiv \
         signoff release ci FORCE
 all: place
 
@@ -316,6 +316,16 @@ check-floorplan-bad: $(B)/detail_place.odb
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
 	elif grep '^FAIL' $(B)/check_floorplan_bad.log; then echo "check_floorplan failed on the bad case, as it should"; \
 	else tail $(B)/check_floorplan_bad.log; echo "check_floorplan stopped without a finding"; exit 1; fi
+
+# CLOCK GATE COPIES
+# The equivalence check merges the clock tree stage's gate copies into their
+# gates; a copy whose enable comes from elsewhere must stop the merge.
+gate-copies-bad: $(B)/final.odb scripts/merge_gate_copies.py tests/cases/gate_copy_bad.py
+	@mkdir -p $(B)/bad; python3 tests/cases/gate_copy_bad.py $(B)/final.v $(B)/bad/gate_copy.v
+	@if python3 scripts/merge_gate_copies.py $(B)/bad/gate_copy.v $(B)/bad/gate_copy_merged.v > $(B)/bad/gate_copy.log 2>&1; then \
+	  echo "merge_gate_copies merged a copy with another enable"; exit 1; \
+	elif grep '^FAIL copy' $(B)/bad/gate_copy.log; then echo "merge_gate_copies refused the bad copy, as it should"; \
+	else cat $(B)/bad/gate_copy.log; echo "merge_gate_copies stopped without a finding"; exit 1; fi
 
 # CLOCK INSERTION AND SKEW
 # From the pins at the slow corner, by mode; the placed design before the

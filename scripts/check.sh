@@ -66,6 +66,7 @@ own_checks() {
   step floorplan make check-floorplan
   step floorplan-bad make check-floorplan-bad
   step clock-insertion-bad make clock-insertion-bad
+  step gate-copies-bad make gate-copies-bad
   listed_step clock-insertion clock_insertion make clock-insertion
   step scan-shift make scan-shift
   step scan-shift-bad make scan-shift-bad

@@ -1,0 +1,114 @@
+#!/usr/bin/env python3
+"""Merges the clock tree stage's clock gate copies back into their gates.
+
+usage: merge_gate_copies.py NETLIST OUT
+
+The clock tree stage gives a clock gate copies named GATE_copyN, each on the
+gate's clock, enable and test enable, and moves some of the gate's registers
+to each copy. The layout then buffers those nets apart. A copy is merged only
+if each of its inputs traces back, through buffers, delay cells and inverters,
+to the same net with the same polarity as the gate's own input; its output
+net is then replaced by the gate's and the copy is removed. Any copy that
+fails this, or has no gate, stops the script with a FAIL line, so that the
+equivalence check never sees a merge that it has not been shown to be sound.
+"""
+import re
+import sys
+
+GATE_CELL = "sg13g2_slgcp_1"
+GATE_INPUTS = ("CLK", "GATE", "SCE")
+INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+ |\S+)\s*\((.*?)\);\s*$", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+ |[^\s()]+)\s*\)")
+
+
+def fail(message):
+    print(f"FAIL {message}")
+    sys.exit(1)
+
+
+def name_of(text):
+    """An instance or net name without the escape and its closing space."""
+    text = text.strip()
+    return text[1:] if text.startswith("\\") else text
+
+
+def main():
+    if len(sys.argv) != 3:
+        fail("usage: merge_gate_copies.py NETLIST OUT")
+    source, target = sys.argv[1:]
+    text = open(source).read()
+
+    # INSTANCES AND DRIVERS
+    instances = {}
+    for match in INSTANCE.finditer(text):
+        cell, name = match.group(1), name_of(match.group(2))
+        pins = {pin: name_of(net) for pin, net in PIN.findall(match.group(3))}
+        instances[name] = (cell, pins, match.span())
+    if not instances:
+        fail(f"no cell instance read from {source}")
+    # net -> (cell, input net) for cells that pass a value: buffers and delay
+    # cells keep it, inverters invert it
+    passing = {}
+    for cell, pins, _ in instances.values():
+        if re.match(r"sg13g2_(buf|dlygate\w*)_\d+$", cell) and "A" in pins and "X" in pins:
+            passing[pins["X"]] = (pins["A"], False)
+        elif re.match(r"sg13g2_inv_\d+$", cell) and "A" in pins and "Y" in pins:
+            passing[pins["Y"]] = (pins["A"], True)
+
+    def source_of(net):
+        inverted = False
+        seen = set()
+        while net in passing:
+            if net in seen:
+                fail(f"a loop of buffers through {net}")
+            seen.add(net)
+            net, flips = passing[net]
+            inverted ^= flips
+        return net, inverted
+
+    # COPIES
+    renames = {}
+    removed = []
+    for name, (cell, pins, span) in instances.items():
+        found = re.match(r"(.+)_copy\d+$", name)
+        if cell != GATE_CELL or not found:
+            continue
+        gate = instances.get(found.group(1))
+        if gate is None or gate[0] != GATE_CELL:
+            fail(f"copy {name} has no clock gate {found.group(1)}")
+        for pin in GATE_INPUTS:
+            if pin not in pins or pin not in gate[1]:
+                fail(f"copy {name} or its gate lacks pin {pin}")
+            if source_of(pins[pin]) != source_of(gate[1][pin]):
+                fail(f"copy {name}: {pin} comes from {source_of(pins[pin])}, "
+                     f"the gate's from {source_of(gate[1][pin])}")
+        if "GCLK" not in pins or "GCLK" not in gate[1]:
+            fail(f"copy {name} or its gate lacks its output")
+        renames[pins["GCLK"]] = gate[1]["GCLK"]
+        removed.append(span)
+
+    # REWRITE
+    # The copies go, then every pin on a copy's output is tied to the gate's.
+    kept = []
+    last = 0
+    for start, end in sorted(removed):
+        kept.append(text[last:start])
+        last = end
+    kept.append(text[last:])
+    text = "".join(kept)
+
+    def rename(match):
+        net = name_of(match.group(2))
+        if net not in renames:
+            return match.group(0)
+        new = renames[net]
+        spelled = f"\\{new} " if re.search(r"[^\w$]", new) else new
+        return f".{match.group(1)}({spelled})"
+
+    text = PIN.sub(rename, text)
+    open(target, "w").write(text)
+    print(f"merged {len(removed)} clock gate copies into their gates")
+
+
+if __name__ == "__main__":
+    main()
