@@ -46,6 +46,91 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $macro_clocks] macro clock pins taken off"
 
+# CLOCK GATE COPIES
+# The kit's only clock gate with a test enable has drive 1. A gate of 12 to
+# 545 registers drove a tree of its own of one to three levels, and the
+# latest core_n registers sat behind such gates: in run route_6 the gate and
+# the buffer below it took 0.40 ns of the 3.004 ns. Each gate now serves at
+# most four registers within 30 um: its registers are split by place into
+# such groups, and each group beyond the first gets a copy of the gate at
+# its centre, on the gate's clock, enable and test enable nets. A gate then
+# drives one buffer of the tree, as every gated register is one gate and one
+# buffer below a leaf of the core tree. Synthesis gives one gate to each
+# enable, so the copies are the only gates that share one.
+set gate_registers 4
+set gate_span [expr {30 * $dbu}]
+
+# split_by_place: a list of {iterm x y} into groups of at most
+# $gate_registers with a span of at most $gate_span, cut across the longer
+# side of each group's box so that the groups stay full
+proc split_by_place {items} {
+  set count [llength $items]
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= $::gate_registers && max($span_x, $span_y) <= $::gate_span} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $items]
+  set groups [expr {max(2, ($count + $::gate_registers - 1) / $::gate_registers)}]
+  set cut [expr {min($count - 1, max(1, round(double($count) * ($groups / 2) / $groups)))}]
+  concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]]] [split_by_place [lrange $sorted $cut end]]
+}
+
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $gate_master} {
+    lappend gates $inst
+  }
+}
+set gate_copies 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    error "clock gate [$gate getName] drives nothing"
+  }
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[location_of $iterm]]
+    }
+  }
+  set copy 0
+  foreach group [split_by_place $loads] {
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      set sum_x [expr {$sum_x + [lindex $item 1]}]
+      set sum_y [expr {$sum_y + [lindex $item 2]}]
+    }
+    if {$copy == 0} {
+      set cell $gate
+    } else {
+      set cell [odb::dbInst_create $block $gate_master "[$gate getName]_copy$copy"]
+      foreach pin {CLK GATE SCE} {
+        [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_copy$copy"]
+      $net setSigType CLOCK
+      [$cell findITerm GCLK] connect $net
+      foreach item $group {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $net
+      }
+      incr gate_copies
+    }
+    $cell setLocation [expr {round($sum_x / [llength $group]) - [$gate_master getWidth] / 2}] \
+                      [expr {round($sum_y / [llength $group]) - [$gate_master getHeight] / 2}]
+    $cell setPlacementStatus PLACED
+    incr copy
+  }
+}
+puts "clock tree: [llength $gates] clock gates, $gate_copies copies, at most $gate_registers registers a gate"
+global_connect
+detailed_placement
+
 # CORE CLOCK TRUNK
 # A chain of strong buffers from the scan mux at the south-west corner to the
 # centre of the core clock's sinks, with double width and spacing on Metal4
@@ -151,9 +236,12 @@ set_dont_touch [get_cells {u_clock_reset.u_rate_mux.u_gate_* u_clock_reset.u_sca
 
 # Buffers of drive 2 and 4 took 0.21 ns a stage on the latest core_n path,
 # against 0.12 to 0.14 ns for drive 8 and 16, and the gated branches set how
-# deep the others are built.
+# deep the others are built. The buffers that drive the registers are of
+# drive 8: below a gate copy one drives at most four registers, and its input
+# is half the load of a drive 16 buffer on the gate.
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 {*}$::env(PNR_CTS_ARGS)
+clock_tree_synthesis -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_8 \
+  {*}$::env(PNR_CTS_ARGS)
 
 # CLOCK PIN REGISTERS
 # The divider and the rate mux enable flop hang on the clock pin's own net,
