@@ -9,7 +9,7 @@ notes give what the chip around it needs for its floorplan, timing and test. The
 and registers are in the interface specification, and the function in the
 specification.
 
-Figures come from the routed database of run route_6, the signed-off run, unless a
+Figures come from the routed database of run route_7, the signed-off run, unless a
 table names another run.
 
 Views
@@ -17,7 +17,8 @@ Views
 
 ``make views`` writes the hand-off views from the final layout database into
 build/views and then reads each one back with the tool that takes it. On run
-route_6's database it took 3 minutes at 3 threads, in at most 1.6 GB.
+route_6's database it took 3 minutes at 3 threads, in at most 1.6 GB (not timed on run
+route_7).
 
 ==============================  =================================  ==============
 view                            file in build/views                make target
@@ -70,8 +71,8 @@ cross the block on TopMetal2 alone.
 Each signal pin carries its antenna data: the gate area behind an input
 (``ANTENNAGATEAREA``), the diffusion area of an output's driver
 (``ANTENNADIFFAREA``), the area of the block's own metal and cuts from the pin to
-that gate or driver, and the block's ratios at the pin. On run route_4's abstract we
-checked once that every gate and diffusion area equals the sum over the cell pins on
+that gate or driver, and the block's ratios at the pin. On run route_4's abstract a
+one-off check found that every gate and diffusion area equals the sum over the cell pins on
 the port's net, taken from the cell library's LEF, and the read-back checks on every
 build that the areas are there. Most inputs drive one ``sg13g2_buf_1`` (0.1807 um2), the
 clock ports drive their tree roots (1.45 to 1.76 um2), and every output has
@@ -95,21 +96,21 @@ nominal extraction, which the read-back confirms.
 ========  =======  ============  ============  ==================
 corner    factor   nets          capacitance   resistors, summed
 ========  =======  ============  ============  ==================
-slow      1.12     117,256       865.6 pF      21.19 Mohm
-typ       1.0      117,256       772.9 pF      21.19 Mohm
-fast      0.88     117,256       680.1 pF      21.19 Mohm
+slow      1.12     124,939       889.7 pF      22.23 Mohm
+typ       1.0      124,939       794.4 pF      22.23 Mohm
+fast      0.88     124,939       699.1 pF      22.23 Mohm
 ========  =======  ============  ============  ==================
 
 The capacitance of each file equals sign-off's wire capacitance at that corner on the
-same database (run route_6). Timed with these files and the delivered SDCs, the worst
+same database (run route_7). Timed with these files and the delivered SDCs, the worst
 slack lies within 4 ps of sign-off's (build/views/work/slack_MODE.txt):
 
 ==========================  ============  ===========
-slack, run route_6          these views   sign-off
+slack, run route_7          these views   sign-off
 ==========================  ============  ===========
-setup, wide, slow           +0.483 ns     +0.484 ns
-setup, narrow, slow         +1.214 ns     +1.211 ns
-setup, shift, slow          +0.594 ns     +0.596 ns
+setup, wide, slow           +0.396 ns     +0.396 ns
+setup, narrow, slow         +1.327 ns     +1.324 ns
+setup, shift, slow          +0.648 ns     +0.649 ns
 hold, every mode, fast      +0.072 ns     +0.072 ns
 ==========================  ============  ===========
 
@@ -151,16 +152,16 @@ corners loaded, and the file ends with ``set_propagated_clock [all_clocks]``.
 ======  ======  ==============================================================
 mode    clock   reference pin
 ======  ======  ==============================================================
-wide    fabric  ``u_ahb_slave.irq$_DFF_PN0_/CLK``
-narrow  fabric  ``u_ahb_slave.irq$_DFF_PN0_/CLK``
-shift   scan    ``g_unit[0].u_beam_unit.g_shadow[0].shadow[58]$_DFF_PN0_/CLK``
+wide    fabric  ``u_ahb_slave.pending_addr[1]$_DFFE_PN0P_/CLK``
+narrow  fabric  ``u_ahb_slave.pending_addr[1]$_DFFE_PN0P_/CLK``
+shift   scan    ``g_beam[6].u_code_gen.code_step[20]$_DFF_PN0_/CLK``
 ======  ======  ==============================================================
 
 Sign-off times one corner a session and picks the reference pin for each corner
 alone. On run route_4's database that gave the same pin at the slow corner and another
 fabric register at the typical and fast corners, whose arrival differed from the
 delivered pin's by 1.0 ps and 1.8 ps, so the AHB budgets of the delivered SDCs lie
-within 2 ps of the ones that the block was signed off to. On run route_6 the worst
+within 2 ps of the ones that the block was signed off to. On run route_7 the worst
 slack through the delivered SDCs equals sign-off's within 4 ps in every mode (table
 above).
 
@@ -221,12 +222,12 @@ Pins
 ----
 
 Pins stand on the die edge, on Metal2 on the north and south edges and on Metal3 on
-the west edge. The east edge has none. We give each group a window on its edge, and
+the west edge. The east edge has none. Each group has a window on its edge, and
 the pin placer orders the pins inside it, so the order can change from one run to the
 next:
 
 ===========  ======  =======================  ===============  ==================================
-group        edge    window in the floorplan  placed, route_6  ports
+group        edge    window in the floorplan  placed, route_7  ports
                                               (um)
 ===========  ======  =======================  ===============  ==================================
 core clock   south   35 to 95 um from the     x 73 to 94       ``clk_core``, ``rst_core_n``,
@@ -286,7 +287,7 @@ clocked at that mean. The limits (3.0 ns and 0.6 ns of skew for the core clock,
 2.7 ns and 0.5 ns for the sample and fabric clocks) bind at the slow corner only, and
 the other corners are information.
 
-Run route_6, all times in ns. Earliest, mean, latest and skew come from ``make
+Run route_7, all times in ns. Earliest, mean, latest and skew come from ``make
 clock-table`` (the layout tool's timer on the routed database, with the SPEF of each
 corner from the views and the 5% late derate). The sign-off mean and port skew come from
 sign-off's clocks check on the same DEF, which takes the mean without the derate. Port
@@ -296,25 +297,26 @@ and ``fabric`` give the same figures in ``wide`` and ``narrow``.
 ===============  =======  ========  =====  ======  =====  ===============  =========
 clock (mode)     corner   earliest  mean   latest  skew   sign-off mean    port skew
 ===============  =======  ========  =====  ======  =====  ===============  =========
-core_w (wide)    slow     2.238     2.332  2.454   0.216  2.220
-core_w (wide)    typical  1.449     1.513  1.575   0.126  1.440
-core_w (wide)    fast     0.998     1.044  1.098   0.099  0.994
-core_n (narrow)  slow     2.788     2.882  3.004   0.216  2.744
-core_n (narrow)  typical  1.796     1.859  1.921   0.126  1.771
-core_n (narrow)  fast     1.230     1.276  1.329   0.099  1.215
-sample           slow     1.546     1.563  1.579   0.034  1.488            0.016
-sample           typical  0.983     0.998  1.010   0.027  0.952            0.015
-sample           fast     0.672     0.682  0.695   0.023  0.649            0.008
-fabric           slow     1.044     1.068  1.124   0.080  1.015            0.050
-fabric           typical  0.668     0.684  0.729   0.061  0.651            0.031
-fabric           fast     0.457     0.469  0.504   0.047  0.446            0.021
-scan (shift)     slow     2.139     2.241  2.499   0.360  2.134
-scan (shift)     typical  1.389     1.457  1.613   0.224  1.387
-scan (shift)     fast     0.961     1.010  1.124   0.163  0.961
+core_w (wide)    slow     2.167     2.237  2.327   0.160  2.130
+core_w (wide)    typical  1.392     1.444  1.508   0.117  1.375
+core_w (wide)    fast     0.957     0.996  1.051   0.093  0.949
+core_n (narrow)  slow     2.715     2.785  2.875   0.160  2.652
+core_n (narrow)  typical  1.737     1.789  1.854   0.117  1.704
+core_n (narrow)  fast     1.188     1.227  1.282   0.093  1.169
+sample           slow     1.468     1.517  1.555   0.087  1.445            0.040
+sample           typical  0.930     0.962  0.987   0.057  0.917            0.026
+sample           fast     0.629     0.650  0.667   0.038  0.618            0.017
+fabric           slow     0.982     1.007  1.109   0.127  0.956            0.095
+fabric           typical  0.628     0.642  0.712   0.084  0.610            0.057
+fabric           fast     0.425     0.437  0.484   0.060  0.415            0.033
+scan (shift)     slow     2.118     2.199  2.502   0.385  2.093
+scan (shift)     typical  1.363     1.420  1.583   0.220  1.352
+scan (shift)     fast     0.939     0.981  1.076   0.137  0.934
 ===============  =======  ========  =====  ======  =====  ===============  =========
 
-``core_n`` misses its 3.0 ns limit by 4 ps at the slow corner, a miss that the project
-lists as open. The scan clock reaches all three trees through the test muxes, so its
+Every clock meets its limits at the slow corner; ``core_n`` has 125 ps to spare. Each
+of the 378 clock gates of the RTL has copies that serve at most four registers
+(specification, "Clock insertion budget"). The scan clock reaches all three trees through the test muxes, so its
 skew is the spread between the trees.
 
 Port budgets
@@ -376,15 +378,15 @@ block and TopVia2 arrays at each crossing of a block strap of the same net. The 
 has no other supply entry.
 
 The static IR-drop budget is 3% a rail, shared between the block and the chip.
-Sign-off's ir check on run route_6 fed the block over all its TopMetal1 pin shapes
-at once as ideal supplies, at the power of the W workload (230.3 mW) at the typical
+Sign-off's ir check on run route_7 fed the block over all its TopMetal1 pin shapes
+at once as ideal supplies, at the power of the W workload (260.7 mW) at the typical
 corner (1.20 V):
 
 =====  ===================================  =========================
-rail   block's own drop, route_6 sign-off   left to the chip's grid
+rail   block's own drop, route_7 sign-off   left to the chip's grid
 =====  ===================================  =========================
-VDD    0.059% (0.712 mV)                    2.941% (35.29 mV)
-VSS    0.065% (0.781 mV)                    2.935% (35.22 mV)
+VDD    0.062% (0.746 mV)                    2.938% (35.25 mV)
+VSS    0.057% (0.686 mV)                    2.943% (35.31 mV)
 =====  ===================================  =========================
 
 The chip's share counts from its bumps or pads to the block's TopMetal1 straps,
@@ -467,7 +469,8 @@ Chains
 ~~~~~~
 
 The eight chains hold 29,877 scan flops, stitched by location. Their lengths are
-those of run route_6's stitch report, which a trace of the netlist from each
+those of the stitch report of run route_7 (the same as run route_6's, since the
+clock tree stage comes after the stitch), which a trace of the netlist from each
 ``scan_out`` back to its ``scan_in`` (tests/scan_chains.py) confirms:
 
 ======  ======  ===================================================
@@ -482,9 +485,10 @@ chain   length  trees, in shift order
 Each lockup latch (``sg13g2_dllrq_1``) is open while the launching tree's clock is low
 and holds the bit for half a cycle where the chain passes to the next tree.
 ``scan_lockup_0`` stands beside the last sample-tree flop of chain 0 and
-``scan_lockup_1`` beside the last core-tree flop of chain 7, in run route_6 at (49.0,
+``scan_lockup_1`` beside the last core-tree flop of chain 7, in run route_7 at (49.0,
 2018.5) um and (820.3, 2128.1) um. Every chain ends on a flop with a reset, chain 7 on
-``u_ahb_slave.u_irq_sync.stage2``. The 378 clock gates pass the clock while
+``u_ahb_slave.u_irq_sync.stage2``. The 5,560 clock gates (the 378 of the RTL and
+their copies) pass the clock while
 ``scan_en`` is high.
 
 Tester timing
@@ -511,10 +515,10 @@ delays count from the mean scan arrival at the registers, which lies 0 to 3.0 ns
 after the pin's edge, so the windows above are widened by that spread (inputs 5.0 to
 12.0 ns, outputs at most 10.0 ns and at least 5.0 ns before the next edge), as the
 specification's section "Scan pin timing" derives. Sign-off passed ``shift`` at every
-corner on run route_6. Timed with the same constraints and the views' slow SPEF at the
+corner on run route_7. Timed with the same constraints and the views' slow SPEF at the
 slow corner, the scan pins have ample slack: ``scan_in`` 24.1 ns for setup and 5.3 ns
-for hold at the chain heads, ``scan_out`` 26.8 ns and 5.7 ns, and the functional
-outputs 27.2 ns and 5.5 ns.
+for hold at the chain heads, ``scan_out`` 26.8 ns and 5.6 ns, and the functional
+outputs 27.3 ns and 5.5 ns.
 
 What was not timed, and what pattern generation must do about it:
 
@@ -523,8 +527,8 @@ What was not timed, and what pattern generation must do about it:
   tree. The chip's test timing must time it against the window above.
 * The capture cycle (``scan_en`` low with ``clk_scan`` running) is no sign-off mode.
   In capture the core, sample and fabric trees all hang on ``clk_scan``, and their
-  sinks spread over the scan clock's skew in the table above (0.360 ns at the slow
-  corner, 0.163 ns at the fast one). Paths inside one tree are timed in ``wide`` and
+  sinks spread over the scan clock's skew in the table above (0.385 ns at the slow
+  corner, 0.137 ns at the fast one). Paths inside one tree are timed in ``wide`` and
   ``narrow`` at a shorter period. The paths between trees (the FIFO pointers and
   words, the register handshake, the status and interrupt levels) are asynchronous
   in use, bounded in delay and never checked for hold, so in capture a crossing path

@@ -499,7 +499,8 @@ Placement by unit
 
 .. image:: placed_units.png
 
-The picture is the detailed placement of run route_6, drawn by
+The picture is the detailed placement of run route_6, which run route_7 shares byte for
+byte (its flow changes only from the clock tree on), drawn by
 scripts/unit_picture.py (``make unit-picture``), which also prints the table below.
 A cell takes the unit that its instance name starts with. Synthesis names the cells
 that it builds by number only, so each of these joins the unit of the registers that
@@ -562,30 +563,40 @@ The W path is about 0.4 ns shorter. The trunk runs on Metal4 and Metal5 at doubl
 width and spacing from the corner to the centre of the sinks, the macro clock pins hang
 on the register tree, and the north-east branch has no clock gate.
 
-Run route_6 (runs/route_6.rst) spends the N path to its latest register (a weight
-register of unit 0, behind its clock gate) as follows, routed and extracted at the slow
-corner with its maximum RC, late:
+Run route_7 (runs/route_7.rst) spends the N path to its latest register (a dump
+register of lag cell 10 in unit 0, behind a copy of its clock gate) as follows, routed
+and extracted at the slow corner with its maximum RC, late:
 
 ==========================================  =====
 item                                        ns
 ==========================================  =====
-pin and the buffer of the divider's clock   0.20
+pin and the buffer of the divider's clock   0.17
 divider clock-to-output (drive 2)           0.31
 divider buffer (drive 8)                    0.12
 two glitch-free muxes, NAND2 of drive 2     0.32
-trunk of two buffers, 2.2 mm to the centre  0.39
-seven levels of the tree builder            1.21
-clock gate and one leaf level               0.45
-total (limit 3.0)                           3.00
+trunk of two buffers, 2.2 mm to the centre  0.35
+eight levels of the tree builder            1.39
+copy of the clock gate, two registers       0.20
+total (limit 3.0)                           2.875
 ==========================================  =====
 
 The budget's two leaf levels became eight buffer levels and a clock gate. The 28,593
-sinks need at least five levels at the kit's fan-out limit of 8, and the builder
-reaches the clock gates (378 in the design) about 0.9 ns before their last registers,
-so the ungated branches are built as deep as the gated ones. The total is 3.004 ns,
-4 ps over the limit, and the project's own check lists it as a miss. The W path is 0.55 ns
-shorter (2.454 ns). Sample and fabric trees stay local to their edges (1.58 and
-1.12 ns insertion, 0.03 and 0.08 ns skew, against 2.7 and 0.5 ns).
+sinks need at least five levels at the kit's fan-out limit of 8, and the tree builder
+balances each clock gate's branch against the ungated registers. The kit's one clock
+gate with a test enable has drive 1, so a gate of 12 to 545 registers drove one to
+four buffer levels of its own. In run route_6 the builder reached the gates up to
+0.88 ns before their last registers, the gated registers arrived 0.03 to 0.06 ns later
+than the ungated ones on average, and the latest, behind a gate of 12 with a buffer
+below it (0.45 ns for the two), arrived at 3.004 ns, 4 ps over the limit. The clock
+tree stage now gives each gate copies, so that a gate serves at most four registers
+within 30 um, on the same clock, enable and test enable: 5,560 gates in all where the
+RTL has 378. A gate then drives its registers or one buffer of drive 8, the builder
+reaches the gates at most 0.40 ns before their last registers, and the mean arrival
+falls from 2.882 to 2.785 ns. The total is 2.875 ns, 125 ps under the limit, and the
+W path is 0.55 ns shorter (2.327 ns); skew is 0.160 ns. The copies cost power: the W
+workload takes 30 mW more than in run route_6 (runs/route_7.rst). Sample and fabric
+trees stay local to their edges (1.56 and 1.11 ns insertion, 0.09 and 0.13 ns skew,
+against 2.7 and 0.5 ns).
 
 Scan pin timing
 ~~~~~~~~~~~~~~~

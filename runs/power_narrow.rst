@@ -1,7 +1,41 @@
-Power in N, runs route_4 and route_6
-====================================
+Power in N, runs route_4, route_6 and route_7
+=============================================
 
-Run route_6, the signed-off database, with the same targets and workloads as
+Run route_7, the signed-off database, with the same targets and workloads as
+below (``make power-narrow``, ``make power-wide``, ``make power-compare`` and
+``make clock-power-split`` on its build, ``CPUS=10-14 THREADS=5``), all items of
+the power check passed:
+
+================  ========  ========  =======
+mW, run route_7   W         N         N / W
+================  ========  ========  =======
+total             260.691   137.707   0.528
+clock             88.638    48.223    0.544
+internal          204.021   107.720   0.528
+switching         56.630    29.948    0.529
+leakage           0.040     0.040     1.000
+================  ========  ========  =======
+
+====================================  =======  =======
+mW, run route_7                       W        N
+====================================  =======  =======
+core tree below the rate mux          86.400   46.877
+clk_core to the muxes, with divider   0.060    0.053
+sample tree                           1.787    0.894
+fabric tree                           0.418    0.418
+all trees                             88.665   48.241
+sign-off's clock figure               88.638   48.223
+====================================  =======  =======
+
+The clock gate copies of run route_7 (5,182 copies of the 378 gates, so that a gate
+serves at most four registers) cost 29.7 mW of the core tree in W and 16.1 mW in
+N against run route_6, and 30.4 mW of the total in W. The ratio of N to W stays
+0.54 for the reasons given below.
+
+Run route_6
+-----------
+
+Run route_6, with the same targets and workloads as
 below (``make power-narrow``, ``make power-wide``, ``make power-compare`` and
 ``make clock-power-split`` on its build), all items of the power check passed:
 
@@ -15,16 +49,16 @@ switching         47.647    25.067    0.526
 leakage           0.037     0.037     1.000
 ================  ========  ========  =======
 
-==================================  =======  =======
-mW, run route_6                     W        N
-==================================  =======  =======
-core tree below the rate mux        56.681   30.773
-clk_core to the muxes, with divider 0.062    0.054
-sample tree                         0.519    0.260
-fabric tree                         0.435    0.435
-all trees                           57.697   31.522
-sign-off's clock figure             57.671   31.504
-==================================  =======  =======
+====================================  =======  =======
+mW, run route_6                       W        N
+====================================  =======  =======
+core tree below the rate mux          56.681   30.773
+clk_core to the muxes, with divider   0.062    0.054
+sample tree                           0.519    0.260
+fabric tree                           0.435    0.435
+all trees                             57.697   31.522
+sign-off's clock figure               57.671   31.504
+====================================  =======  =======
 
 Its core tree, built from buffers of drive 8 and 16 only, takes 15.4 mW more
 than run route_4's in W and 8.4 mW more in N. The ratio of N to W is the same
@@ -35,7 +69,7 @@ Run route_4
 -----------
 
 In N the core tree runs on the divided clock at 12.218 ns, so its clock power
-should fall to about half of W's. We measured it with sign-off's own power
+should fall to about half of W's. It was measured with sign-off's own power
 check on the routed database of run route_4, in mode ``narrow`` at the typical
 corner (1.20 V, 25 C), with the activity of the bench's narrow case on the
 final netlist. The W figure beside it is the same check on the same DEF with
@@ -150,7 +184,7 @@ Not checked
   seed of each was run.
 - The activity comes from zero-delay runs, so glitch power is left out, and
   only the typical corner was analysed.
-- The clock split is our own trace of the DEF, not a figure of sign-off. Its
+- The clock split is the project's own trace of the DEF, not a figure of sign-off. Its
   sum lies within 0.03 mW of sign-off's clock figure in both modes, the
   difference being mostly the divider register (0.016 mW), which sign-off
   counts among the registers.

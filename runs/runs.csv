@@ -7,3 +7,4 @@ route_3,detailed route and sign-off,0.398,0.000,0.066,,0,3621828,8c3a52c
 route_4,detailed route and sign-off,0.462,0.000,0.067,4,0,3621510,ec9fcbd
 route_5,detailed route (sign-off stopped at the scan port constraints),,,,,0,,c3eac24
 route_6,detailed route and sign-off,0.484,0.000,0.072,20,0,3646827,616196e
+route_7,detailed route and sign-off,0.396,0.000,0.072,11,0,3824110,587747b

@@ -3,7 +3,7 @@ Scan shift and four-state reset runs
 
 The routed ``dunajec_bf`` has eight scan chains, stitched by location, with
 29,877 scan flops and two lockup latches (sample to core in chain 0, core to
-fabric in chain 7). We run two short simulations of our own beside the sign-off
+fabric in chain 7). Two short simulations of the project's own run beside the sign-off
 command:
 
 - ``make scan-shift`` enters test mode on the routed netlist and shifts

@@ -1,17 +1,17 @@
 name,figure,value
 dunajec_bf,bench_cycles_per_word,4
 dunajec_bf,bench_lag_updates_per_word,256
-dunajec_bf,cell_area_um2,2.81536e+06
+dunajec_bf,cell_area_um2,2.99265e+06
 dunajec_bf,core_area_um2,5.37701e+06
 dunajec_bf,die_area_um2,5.66232e+06
 dunajec_bf,excepted_endpoints,55522
 dunajec_bf,exceptions,42
-dunajec_bf,hold_slack_ns,0.072066
+dunajec_bf,hold_slack_ns,0.07177
 dunajec_bf,max_delays_ns,6
 dunajec_bf,multicycles,3
 dunajec_bf,period_ns,6.109
-dunajec_bf,power_mw,230.323
-dunajec_bf,setup_slack_ns,0.483562
+dunajec_bf,power_mw,260.691
+dunajec_bf,setup_slack_ns,0.396474
 dunajec_bf,synth_cells,90867
-dunajec_bf,timed_endpoints,261309
-dunajec_bf,wire_length_um,5.87232e+06
+dunajec_bf,timed_endpoints,276855
+dunajec_bf,wire_length_um,5.98816e+06

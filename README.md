@@ -10,7 +10,7 @@ corner (1.08 V, 125 C) in the modes `wide` (L5), `narrow` (C/A) and `shift` (sca
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed database of run route_6 (runs/route_6.rst): Metal4 and
+The picture is the routed database of run route_7 (runs/route_7.rst): Metal4 and
 Metal5 over the cells, with the dump store and map accumulation macros along the
 south-east edge, the readout macros in the north-east and the beam model macro in the
 north-west. doc/placed.png is its placement as a map of cell density, and
@@ -19,23 +19,23 @@ unit").
 
 ## Targets and results
 
-Figures are from run route_6 (runs/route_6.rst): `make signoff` from a clean clone of
-commit 616196e, which built the layout, ran the whole sign-off on its DEF and GDS
+Figures are from run route_7 (runs/route_7.rst): `make signoff` from a clean clone of
+commit 587747b, which built the layout, ran the whole sign-off on its DEF and GDS
 and then the project's own checks on the same database. Timing is sign-off's,
 extracted at each corner, with 5% OCV.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner | 6.109 ns (163.68 MHz) | setup slack +0.484 (wide), +1.211 (narrow), +0.596 (shift) ns; no negative slack at any corner | sign-off slack |
+| core clock, slow corner | 6.109 ns (163.68 MHz) | setup slack +0.396 (wide), +1.324 (narrow), +0.649 (shift) ns; no negative slack at any corner | sign-off slack |
 | hold, every corner | no violation | +0.072 ns worst (fast corner) | sign-off slack |
 | throughput | 4 core cycles a word | 4 | bench workload run |
 | lag updates a word | 256 | 256 | bench workload run |
 | FIFO output to accumulator | at most 10 core cycles, both rates | 6, 7, 8 and 9 cycles for a unit's beams 0 to 3, the last term taken at the tenth edge | assertions in the lag correlator, in every bench run |
-| core insertion, W and N | 3.0 ns, skew 0.6 ns | W 2.454 ns, **N 3.004 ns, 4 ps over**, skew 0.216 ns (slow corner, its maximum RC, 5% late derate) | `make clock-insertion`, listed in signoff/pending |
-| sample and fabric insertion | 2.7 ns, skew 0.5 ns | 1.579 / 1.124 ns, skew 0.034 / 0.080 ns | `make clock-insertion` |
+| core insertion, W and N | 3.0 ns, skew 0.6 ns | W 2.327 ns, N 2.875 ns (125 ps to spare), skew 0.160 ns (slow corner, its maximum RC, 5% late derate) | `make clock-insertion` |
+| sample and fabric insertion | 2.7 ns, skew 0.5 ns | 1.555 / 1.109 ns, skew 0.087 / 0.127 ns | `make clock-insertion` |
 | clock uncertainty, setup / hold | core_w 0.183 / 0.05, core_n 0.367 / 0.05, sample 0.733 (W) and 1.466 (N) / 0.05, fabric 0.3 / 0.05, scan 1.2 / 0.05 ns | as specified in every mode | sign-off sdc |
 | sample bus budget | data changes 2 to 11 ns (W), 2 to 22 ns (N) after `clk_smp` at the pin | as specified, met at every corner | sign-off sdc and slack |
-| AHB-Lite and irq budget | 4.5 ns in, 4.0 ns out, against the mean fabric arrival | as specified, met; port registers within 0.050 ns of the mean | sign-off sdc, slack and clocks |
+| AHB-Lite and irq budget | 4.5 ns in, 4.0 ns out, against the mean fabric arrival | as specified, met; port registers within 0.095 ns of the mean | sign-off sdc, slack and clocks |
 | scan pins | tester drives 8 to 12 ns after the `clk_scan` edge, strobes at 34 ns | met in `shift` at every corner, with the windows widened by the tree's spread | sign-off sdc and slack |
 | pin sides | sample bus west, AHB-Lite and irq north, scan south, clocks and resets at the south-west corner | 131 pins west, 98 north, 21 south, none east; clock pins 73 to 94 um from the corner | `make check-floorplan`, views/pin_order.csv |
 | routing layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal wire above Metal5, no supply above TopMetal1, supply pins on TopMetal1 | sign-off routing and grid |
@@ -43,25 +43,23 @@ extracted at each corner, with 5% OCV.
 | mode switches | 16 at random phase, no phase under half a W period, correct dumps | four seeds pass: shortest phase 3.054 ns, 17 dump maps each | `make mode-switch` |
 | scan | eight chains within one flop, entered with `clk_core` stopped | 3,735 and 3,734 flops, two lockup latches, every chain shifts with the tester's timing | `make scan-shift` |
 | four-state reset | no control output unknown after reset | none, on the RTL and on the routed netlist | `make reset-xcheck` |
-| static IR drop | 3% a rail | 0.065% | sign-off ir |
+| static IR drop | 3% a rail | 0.062% | sign-off ir |
 | DRC, LVS, antennas, routing | clean | clean, 0 router violations | sign-off |
-| equivalence, routed netlist to RTL | proved | proved (scan held off) | sign-off equiv, `make ci` |
-| size | about 110,000 cells | 90,867 synthesized, 119,799 placed and routed | sign-off size and placement |
+| equivalence, routed netlist to RTL | proved | proved (scan held off; the project's proof merges the clock gate copies into their gates first) | sign-off equiv, `make ci` |
+| size | about 110,000 cells | 90,867 synthesized, 127,482 placed and routed (5,182 of them copies of clock gates) | sign-off size and placement |
 | coverage | 90% of lines and branches | 99.5% / 99.0% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30 (90%), control 100%; the three survivors fail unit tests | sign-off mutants, `make mutant-answers` |
-| power | N halves clock power | W workload 230.3 mW (clock 57.7 mW); narrow case 121.3 mW (clock 31.5 mW, 0.55 of W's) | sign-off power, `make power-narrow` (runs/power_narrow.rst) |
+| power | N halves clock power | W workload 260.7 mW (clock 88.6 mW); narrow case 137.7 mW (clock 48.2 mW, 0.54 of W's) | sign-off power, `make power-narrow` (runs/power_narrow.rst) |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 616196e. `make signoff SIGNOFF_FLAGS="--record -j 8"` from a
-clean clone of it, with build/ empty, rebuilt the layout in 62 minutes in all and ended
-**SIGNOFF PASS** (30 checks passed, none failed; frozen, levels, faults and record not
-applicable), and the project's own checks then passed 11 of 11 with the clock insertion
-check as its one listed miss, and every damaged view failed its read-back. Its final DEF
-is byte for byte the one built in the working copy. `make release` (sign-off with
-`--release`) on the same database then ended **SIGNOFF PASS** too, with 31 checks
-passed, the record check among them, and nothing open. Later commits change only
-records and documents.
+Release 1.1 is commit 587747b: release 1.0 (commit 616196e) with the clock gate
+copies that bring `core_n`'s insertion under its limit. `make signoff
+SIGNOFF_FLAGS="--record -j 8"` from a clean clone of it, with build/ empty, rebuilt
+the layout and ended **SIGNOFF PASS** (30 checks passed, none failed; frozen, levels,
+faults and record not applicable), and the project's own checks then passed 13 of 13
+with none missed, and every damaged view failed its read-back (50 minutes in all).
+Its final DEF is byte for byte the one built in the working copy.
 
 `make views` builds the hand-off views into build/views/ and reads each one back: the
 GDS, the LEF abstract, the routed netlist with and without supply pins, SPEF at the
@@ -93,26 +91,25 @@ Closed:
 
 Open, or not checked:
 
-- `core_n` insertion misses its 3.0 ns limit by 4 ps (3.004 ns) at the slow corner with
-  its maximum RC and the 5% late derate, and stands in signoff/pending. The check had
-  read the nominal extraction before, where run route_4 passed by 44 ps; at the slow
-  corner's RC run route_4 reached 3.102 ns. The tree of run route_6 gained 98 ps on
-  it, short of the 150 ps of margin that was aimed at, and costs 15 mW more clock
-  power (runs/route_5.rst, runs/route_6.rst).
+- `core_n` insertion is 2.875 ns against its 3.0 ns limit at the slow corner with its
+  maximum RC and the 5% late derate: 125 ps to spare, short of the 150 ps that were
+  aimed at. The clock gate copies that gained it cost 30.4 mW in the W workload
+  (230.3 to 260.7 mW, clock power 57.7 to 88.6 mW) and 5,182 cells
+  (runs/route_7.rst, runs/power_narrow.rst).
 - `BEAMS` = 12 does not build, since the memory wrappers do not take the 512-word
   macros that it needs. `BEAMS` = 8 came nearest the planned 110,000 cells
   (runs/synth_1.rst).
 - The kit's extra DRC rules and the density rules are not run (sign-off leaves them
   out at this size), and no density fill is inserted.
 - Static IR drop is fed over all top-metal supply pins, not from bumps or pads.
-- 586 of 93,863 compare points of sign-off's RTL check rest on random cycles.
+- 582 of 93,863 compare points of sign-off's RTL check rest on random cycles.
 - The hold false path into the rate mux's first synchronizer stages rests on an
   argument and the clock and reset unit test, not on a formal proof
   (runs/route_4.rst).
 - Gate simulation and the mode-switch run are at zero delay.
 - The changes of `scan_en` and the capture cycle of scan test are timed in no
   sign-off mode, and no test patterns were generated (doc/integration.rst).
-- Clock power in N is 0.55 of W's, not half, mainly because the narrow case runs its
+- Clock power in N is 0.54 of W's, not half, mainly because the narrow case runs its
   first 27 us at the W rate before the host selects N (runs/power_narrow.rst). A run at
   N throughout was not measured.
 
