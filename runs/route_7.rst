@@ -74,6 +74,51 @@ No own check is a listed miss: signoff/pending is empty. The mode-switch run pas
 all four seeds with 17 dump maps each and a shortest phase of 3.054 ns at the rate mux
 output.
 
+Release run
+-----------
+
+``make release`` (``signoff run signoff/dunajec_bf.toml --release``) ran on the same
+database from a clean clone of commit f4722e6, which adds this record, the renewed
+runs/signoff.csv and the documents to commit 587747b, with the build folder of the run
+above. It built nothing again and compared the figures with the renewed
+runs/signoff.csv. It took 43 minutes (``-j 6``) beside a CI run::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 14 s
+    PASS  structure    7 of 7 items passed, 51 s
+    PASS  bench        18 of 18 items passed, 270 s
+    PASS  antenna      1 of 1 items passed, 281 s
+    PASS  placement    3 of 3 items passed, 422 s
+    PASS  grid         7 of 7 items passed, 479 s
+    PASS  equiv        6 of 6 items passed, 517 s
+    PASS  crossings    13 of 13 items passed, 808 s
+    PASS  lvs          12 of 12 items passed, 990 s
+    PASS  power        5 of 5 items passed, 1300 s
+    PASS  macros       15 of 15 items passed, 1611 s
+    PASS  drc          3 of 3 items passed, 1720 s
+    PASS  coverage     3 of 3 items passed, 1774 s
+    PASS  ir           2 of 2 items passed, 1781 s
+    PASS  parasitics   3 of 3 items passed, 1864 s
+    PASS  electrical   28 of 28 items passed, 1865 s
+    PASS  corners      15 of 15 items passed, 1870 s
+    PASS  slack        60 of 60 items passed, 1873 s
+    PASS  routing      6 of 6 items passed, 2007 s
+    PASS  rtl          7 of 7 items passed, 2134 s
+    PASS  gatesim      24 of 24 items passed, 2428 s
+    PASS  clocks       21 of 21 items passed, 2563 s
+    PASS  exceptions   3 of 3 items passed, 2563 s
+    PASS  constrained  26 of 26 items passed, 2563 s
+    PASS  sdc          35 of 35 items passed, 2563 s
+    PASS  mutants      2 of 2 items passed, 2597 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dunajec_bf: 31 passed; not applicable: frozen, levels, faults
+
 Results
 -------
 

@@ -59,7 +59,10 @@ SIGNOFF_FLAGS="--record -j 8"` from a clean clone of it, with build/ empty, rebu
 the layout and ended **SIGNOFF PASS** (30 checks passed, none failed; frozen, levels,
 faults and record not applicable), and the project's own checks then passed 13 of 13
 with none missed, and every damaged view failed its read-back (50 minutes in all).
-Its final DEF is byte for byte the one built in the working copy.
+Its final DEF is byte for byte the one built in the working copy. `make release`
+(sign-off with `--release`) on the same database, from a clean clone of commit f4722e6,
+then ended **SIGNOFF PASS** too, with 31 checks passed, the record check among them,
+and nothing open. Later commits change only records, documents and CI's package step.
 
 `make views` builds the hand-off views into build/views/ and reads each one back: the
 GDS, the LEF abstract, the routed netlist with and without supply pins, SPEF at the
@@ -141,9 +144,10 @@ the project's own checks of the routed design (floorplan and scan targets, clock
 insertion, scan shift, four-state reset runs of the RTL and the routed netlist, and the
 mode-switch simulation), each with its bad input where it has one. A check whose miss
 stands in signoff/pending is printed as MISS and counts as neither passed nor failed.
-It prints `N passed, N failed` last. A clean clone of commit 641b278 passed `.ci/run`
-in 34 minutes here (20 passed, 0 failed, with the clock insertion check as its listed
-MISS), and its flow rebuilt the final DEF of run route_6 byte for byte.
+It prints `N passed, N failed` last. A clean clone of commit 9beb3a9 passed `.ci/run`
+in 22 minutes here, with an empty HOME and only the system's PATH (22 passed, 0 failed,
+no listed miss), and its flow rebuilt the final DEF of run route_7 byte for byte. Where
+the system's Python refuses pip, `.ci/run` takes numpy and pytest from apt.
 
 `make signoff` rebuilds the layout to GDS, builds the views, runs the whole sign-off
 command, the own checks (`scripts/check.sh own`) and the views' bad inputs, and fails
