@@ -90,6 +90,8 @@ Closed:
   netlist, the mode-switch simulation of the routed netlist, the core reset case with
   every SRAM's contents scrambled at the reset (`make memory-scramble`), and the views'
   read-back.
+- Clock insertion and skew of every clock within their limits at the slow corner
+  (`make clock-insertion`); signoff/pending is empty.
 - RTL freeze.
 
 Open, or not checked:
@@ -110,6 +112,9 @@ Open, or not checked:
   argument and the clock and reset unit test, not on a formal proof
   (runs/route_4.rst).
 - Gate simulation and the mode-switch run are at zero delay.
+- The project's own equivalence proof (`make ci`) folds the clock gate copies into
+  their gates before the checker runs, once each copy's inputs are traced to its
+  gate's; sign-off's equiv check compares the copies as they stand.
 - The changes of `scan_en` and the capture cycle of scan test are timed in no
   sign-off mode, and no test patterns were generated (doc/integration.rst).
 - Clock power in N is 0.54 of W's, not half, mainly because the narrow case runs its
