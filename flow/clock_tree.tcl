@@ -50,15 +50,19 @@ puts "clock tree: [llength $macro_clocks] macro clock pins taken off"
 # The kit's only clock gate with a test enable has drive 1. A gate of 12 to
 # 545 registers drove a tree of its own of one to three levels, and the
 # latest core_n registers sat behind such gates: in run route_6 the gate and
-# the buffer below it took 0.40 ns of the 3.004 ns. Each gate now serves at
-# most four registers within 30 um: its registers are split by place into
-# such groups, and each group beyond the first gets a copy of the gate at
-# its centre, on the gate's clock, enable and test enable nets. A gate then
-# drives one buffer of the tree, as every gated register is one gate and one
-# buffer below a leaf of the core tree. Synthesis gives one gate to each
-# enable, so the copies are the only gates that share one.
-set gate_registers 4
-set gate_span [expr {30 * $dbu}]
+# the buffer below it took 0.44 ns of the 3.004 ns. Each gate of the core
+# tree now serves at most six registers within 50 um: its registers are
+# split by place into such groups, and each group beyond the first gets a
+# copy of the gate at its centre, on the gate's clock, enable and test
+# enable nets. A gate then drives one buffer of the tree, which drives its
+# registers. Groups of four within 30 um, 5,182 copies with those of the
+# sample tree, gave 27 ps less insertion for 16 mW more clock power in W,
+# groups of eight within 60 um 44 ps more (run route_8's record). The sample
+# tree's gates get no copies: its insertion is 1.5 ns against its limit of
+# 2.7 ns. Synthesis gives one gate to each enable, so the copies are the
+# only gates that share one.
+set gate_registers 6
+set gate_span [expr {50 * $dbu}]
 
 # split_by_place: a list of {iterm x y} into groups of at most
 # $gate_registers with a span of at most $gate_span, cut across the longer
@@ -87,6 +91,9 @@ foreach inst [$block getInsts] {
 }
 set gate_copies 0
 foreach gate $gates {
+  if {[[$gate findITerm CLK] getNet] ne $core_root} {
+    continue
+  }
   set gated_net [[$gate findITerm GCLK] getNet]
   if {$gated_net eq "NULL"} {
     error "clock gate [$gate getName] drives nothing"
@@ -236,9 +243,11 @@ set_dont_touch [get_cells {u_clock_reset.u_rate_mux.u_gate_* u_clock_reset.u_sca
 
 # Buffers of drive 2 and 4 took 0.21 ns a stage on the latest core_n path,
 # against 0.12 to 0.14 ns for drive 8 and 16, and the gated branches set how
-# deep the others are built. The buffers that drive the registers are of
-# drive 8: below a gate copy one drives at most four registers, and its input
-# is half the load of a drive 16 buffer on the gate.
+# deep the others are built. The builder builds with drive 8 and 16, and the
+# buffers that drive the registers are of drive 8: below a gate copy one
+# drives at most six registers, and its input is half the load of a drive 16
+# buffer on the gate. The power recovery below then takes the ungated
+# buffers down where their sinks arrive early.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_8 \
   {*}$::env(PNR_CTS_ARGS)
@@ -372,6 +381,156 @@ detailed_placement
 # CONSTRAINTS AFTER THE TREE
 read_built_constraints
 estimate_parasitics -placement
+
+# CLOCK POWER RECOVERY
+# The builder sizes every buffer for the deepest branch, but it balances the
+# rest against that branch, so most buffers of the ungated core tree are
+# stronger than their sinks' arrival needs. A buffer of drive 8 takes twice
+# the internal power of one of drive 4 and four times that of drive 2, and
+# its input twice and three times the load. Each buffer of the ungated core
+# tree, leaves first and the earliest first within a level, takes the
+# smallest drive whose sinks still arrive no later than the tree's latest
+# sink did before the step, with a slew at its sinks of at most
+# $recovery_slew at the slow corner (the sign-off bound is 0.15 ns at the
+# typical corner, about two thirds of the slow corner's slew here). The
+# latest arrival is that of the core clock in N, which passes the divider.
+# A smaller buffer is a smaller load on its driver, so no other sink arrives
+# later. Buffers below the clock gates switch only when enabled and stay.
+set recovery_slew 0.18
+set recovery_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+
+proc escaped {name} {
+  string map {[ \\[ ] \\] * \\* ? \\?} $name
+}
+
+# ungated_buffers: every buffer between the tap and the registers, macro
+# clock pins and clock gates, with the level counted from the sinks and the
+# clock pins below it
+proc ungated_buffers {root} {
+  set order {}
+  set below [dict create]
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[lsearch -exact $::recovery_sizes [[$inst getMaster] getName]] < 0 || [$inst isDoNotTouch]} {
+        continue
+      }
+      lappend order $inst
+      lappend nets [output_net $inst]
+    }
+  }
+  # the sinks of each buffer, from the bottom up
+  set level [dict create]
+  foreach inst [lreverse $order] {
+    set pins {}
+    set depth 0
+    foreach iterm [[output_net $inst] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[dict exists $below [$load getName]]} {
+        lappend pins {*}[dict get $below [$load getName]]
+        set depth [expr {max($depth, [dict get $level [$load getName]] + 1)}]
+      } elseif {[[$load getMaster] getName] eq "sg13g2_slgcp_1"} {
+        set gated [[$load findITerm GCLK] getNet]
+        foreach gated_iterm [$gated getITerms] {
+          if {[$gated_iterm isInputSignal]} {
+            lappend pins {*}[gated_sinks [$gated_iterm getInst] [$gated_iterm getMTerm]]
+          }
+        }
+      } else {
+        lappend pins [get_pins [escaped "[$load getName]/[[$iterm getMTerm] getName]"]]
+      }
+    }
+    dict set below [$inst getName] $pins
+    dict set level [$inst getName] $depth
+  }
+  set result {}
+  foreach inst $order {
+    lappend result [list $inst [dict get $level [$inst getName]] [dict get $below [$inst getName]]]
+  }
+  return $result
+}
+
+# gated_sinks: the clock pins at or below one load of a gated net
+proc gated_sinks {inst mterm} {
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set pins {}
+    foreach iterm [[output_net $inst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pins {*}[gated_sinks [$iterm getInst] [$iterm getMTerm]]
+      }
+    }
+    return $pins
+  }
+  list [get_pins [escaped "[$inst getName]/[$mterm getName]"]]
+}
+
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival < 1e10 && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+proc worst_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+set buffers [ungated_buffers $tap_net]
+set recovery_bound [latest_arrival [concat {*}[lmap row $buffers {lindex $row 2}]]]
+set masters_before [dict create]
+set rows {}
+foreach row $buffers {
+  lassign $row inst depth pins
+  dict incr masters_before [[$inst getMaster] getName]
+  lappend rows [list $depth [latest_arrival $pins] $inst $pins]
+}
+# lsort is stable: by level, and by arrival within a level
+set rows [lsort -integer -index 0 [lsort -real -index 1 $rows]]
+set resized 0
+foreach row $rows {
+  lassign $row depth arrival inst pins
+  set name [escaped [$inst getName]]
+  set master [[$inst getMaster] getName]
+  set first $master
+  foreach smaller [lrange $recovery_sizes [expr {[lsearch -exact $recovery_sizes $master] + 1}] end] {
+    replace_cell [get_cells $name] $smaller
+    if {[latest_arrival $pins] > $recovery_bound || [worst_slew $pins] > $recovery_slew} {
+      replace_cell [get_cells $name] $master
+      break
+    }
+    set master $smaller
+  }
+  if {$master ne $first} {
+    incr resized
+  }
+}
+set masters_after [dict create]
+foreach row $buffers {
+  dict incr masters_after [[[lindex $row 0] getMaster] getName]
+}
+puts [format "clock tree: power recovery resized %d of %d ungated core buffers, latest sink %.3f ns before and %.3f after" \
+  $resized [llength $buffers] $recovery_bound [latest_arrival [concat {*}[lmap row $buffers {lindex $row 2}]]]]
+puts "clock tree: ungated core buffers before $masters_before, after $masters_after"
 
 # TIMING REPAIR
 repair_design
