@@ -344,6 +344,16 @@ clock-insertion: $(CLOCK_DB) scripts/clock_insertion.tcl $(CLOCK_LIMIT_SPEF)
 	  cat $(B)/clock_insertion_$$mode.txt || status=1; \
 	done; exit $${status:-0}
 
+# CLOCK GATES
+# Each clock gate with its copies: registers, span, and the latest arrival
+# in N at the slow corner with the views' slow SPEF; then the clock path to
+# the latest register, stage by stage.
+.PHONY: gate-table
+gate-table: $(B)/final.odb $(V)/dunajec_bf_slow.spef scripts/gate_table.tcl scripts/gate_table.py
+	FLOW_DIR=$(B) STAGE=report INPUT=$(B)/final.odb MODE=narrow SPEF=$(V)/dunajec_bf_slow.spef $(PNR_RUN) \
+	  scripts/gate_table.tcl > $(B)/gate_table.log 2>&1 || { tail $(B)/gate_table.log; exit 1; }
+	python3 scripts/gate_table.py final=$(B)
+
 clock-insertion-bad: $(B)/detail_place.odb scripts/clock_insertion.tcl
 	@mkdir -p $(B)/bad; if FLOW_DIR=$(B)/bad STAGE=report INPUT=$(B)/detail_place.odb MODE=wide $(PNR_RUN) scripts/clock_insertion.tcl \
 	   > $(B)/clock_insertion_bad.log 2>&1; then \
@@ -447,7 +457,10 @@ ci: $(B)/placed.ok check-floorplan routed-checks
 # Sign-off's power check alone on the routed DEF, in one mode with the
 # activity of that mode's bench run; W takes the configuration's defaults.
 # The targets read the DEF as it stands and never rebuild the layout.
-.PHONY: power-wide power-narrow power-compare power-compare-bad clock-power-split core-clock-count
+# The -window targets count the activity only over the W workload's run
+# state and over the N case from its switch to N (signoff/power_window_*.toml).
+.PHONY: power-wide power-narrow power-wide-window power-narrow-window power-compare power-compare-bad \
+        clock-power-split core-clock-count
 POWER_VARS_wide     :=
 POWER_VARS_narrow   := -D power_mode=narrow -D power_workload=case=narrow,seed=2
 POWER_WIDE          ?= $(S)/power_wide
@@ -457,6 +470,11 @@ power-wide power-narrow: power-%:
 	@test -f $(B)/final.def || { echo "no routed DEF in $(B)"; exit 1; }
 	@mkdir -p $(S); $(PIN) signoff run signoff/$(TOP).toml -D flow=$(B) $(POWER_VARS_$*) -j $(THREADS) \
 	  --only power --out $(S)/power_$* | tee $(S)/power_$*.txt; exit $${PIPESTATUS[0]}
+
+power-wide-window power-narrow-window: power-%-window:
+	@test -f $(B)/final.def || { echo "no routed DEF in $(B)"; exit 1; }
+	@mkdir -p $(S); $(PIN) signoff run signoff/power_window_$*.toml -D flow=$(B) $(POWER_VARS_$*) -j $(THREADS) \
+	  --only power --out $(S)/power_$*_window | tee $(S)/power_$*_window.txt; exit $${PIPESTATUS[0]}
 
 power-compare: scripts/power_compare.py
 	python3 scripts/power_compare.py wide=$(POWER_WIDE)/report.json narrow=$(POWER_NARROW)/report.json
