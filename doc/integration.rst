@@ -9,7 +9,8 @@ notes give what the chip around it needs for its floorplan, timing and test. The
 and registers are in the interface specification, and the function in the
 specification.
 
-Figures come from the routed database of run route_7, the signed-off run, unless a
+Figures come from the routed database of run route_8, the signed-off run of release
+1.2, unless a
 table names another run.
 
 Views
@@ -17,8 +18,8 @@ Views
 
 ``make views`` writes the hand-off views from the final layout database into
 build/views and then reads each one back with the tool that takes it. On run
-route_6's database it took 3 minutes at 3 threads, in at most 1.6 GB (not timed on run
-route_7).
+route_6's database it took 3 minutes at 3 threads, in at most 1.6 GB (on run route_8
+about 2 minutes at 8 threads, memory not measured).
 
 ==============================  =================================  ==============
 view                            file in build/views                make target
@@ -96,21 +97,21 @@ nominal extraction, which the read-back confirms.
 ========  =======  ============  ============  ==================
 corner    factor   nets          capacitance   resistors, summed
 ========  =======  ============  ============  ==================
-slow      1.12     124,939       889.7 pF      22.23 Mohm
-typ       1.0      124,939       794.4 pF      22.23 Mohm
-fast      0.88     124,939       699.1 pF      22.23 Mohm
+slow      1.12     121,078       884.6 pF      21.83 Mohm
+typ       1.0      121,078       789.8 pF      21.83 Mohm
+fast      0.88     121,078       695.1 pF      21.83 Mohm
 ========  =======  ============  ============  ==================
 
 The capacitance of each file equals sign-off's wire capacitance at that corner on the
-same database (run route_7). Timed with these files and the delivered SDCs, the worst
-slack lies within 4 ps of sign-off's (build/views/work/slack_MODE.txt):
+same database (run route_8). Timed with these files and the delivered SDCs, the worst
+slack lies within 3 ps of sign-off's (build/views/work/slack_MODE.txt):
 
 ==========================  ============  ===========
-slack, run route_7          these views   sign-off
+slack, run route_8          these views   sign-off
 ==========================  ============  ===========
-setup, wide, slow           +0.396 ns     +0.396 ns
-setup, narrow, slow         +1.327 ns     +1.324 ns
-setup, shift, slow          +0.648 ns     +0.649 ns
+setup, wide, slow           +0.388 ns     +0.388 ns
+setup, narrow, slow         +1.278 ns     +1.276 ns
+setup, shift, slow          +0.588 ns     +0.589 ns
 hold, every mode, fast      +0.072 ns     +0.072 ns
 ==========================  ============  ===========
 
@@ -161,8 +162,8 @@ Sign-off times one corner a session and picks the reference pin for each corner
 alone. On run route_4's database that gave the same pin at the slow corner and another
 fabric register at the typical and fast corners, whose arrival differed from the
 delivered pin's by 1.0 ps and 1.8 ps, so the AHB budgets of the delivered SDCs lie
-within 2 ps of the ones that the block was signed off to. On run route_7 the worst
-slack through the delivered SDCs equals sign-off's within 4 ps in every mode (table
+within 2 ps of the ones that the block was signed off to. On run route_8 the worst
+slack through the delivered SDCs equals sign-off's within 3 ps in every mode (table
 above).
 
 Pin order
@@ -227,7 +228,7 @@ the pin placer orders the pins inside it, so the order can change from one run t
 next:
 
 ===========  ======  =======================  ===============  ==================================
-group        edge    window in the floorplan  placed, route_7  ports
+group        edge    window in the floorplan  placed, route_8  ports
                                               (um)
 ===========  ======  =======================  ===============  ==================================
 core clock   south   35 to 95 um from the     x 73 to 94       ``clk_core``, ``rst_core_n``,
@@ -287,7 +288,7 @@ clocked at that mean. The limits (3.0 ns and 0.6 ns of skew for the core clock,
 2.7 ns and 0.5 ns for the sample and fabric clocks) bind at the slow corner only, and
 the other corners are information.
 
-Run route_7, all times in ns. Earliest, mean, latest and skew come from ``make
+Run route_8, all times in ns. Earliest, mean, latest and skew come from ``make
 clock-table`` (the layout tool's timer on the routed database, with the SPEF of each
 corner from the views and the 5% late derate). The sign-off mean and port skew come from
 sign-off's clocks check on the same DEF, which takes the mean without the derate. Port
@@ -297,26 +298,28 @@ and ``fabric`` give the same figures in ``wide`` and ``narrow``.
 ===============  =======  ========  =====  ======  =====  ===============  =========
 clock (mode)     corner   earliest  mean   latest  skew   sign-off mean    port skew
 ===============  =======  ========  =====  ======  =====  ===============  =========
-core_w (wide)    slow     2.167     2.237  2.327   0.160  2.130
-core_w (wide)    typical  1.392     1.444  1.508   0.117  1.375
-core_w (wide)    fast     0.957     0.996  1.051   0.093  0.949
-core_n (narrow)  slow     2.715     2.785  2.875   0.160  2.652
-core_n (narrow)  typical  1.737     1.789  1.854   0.117  1.704
-core_n (narrow)  fast     1.188     1.227  1.282   0.093  1.169
-sample           slow     1.468     1.517  1.555   0.087  1.445            0.040
-sample           typical  0.930     0.962  0.987   0.057  0.917            0.026
-sample           fast     0.629     0.650  0.667   0.038  0.618            0.017
-fabric           slow     0.982     1.007  1.109   0.127  0.956            0.095
-fabric           typical  0.628     0.642  0.712   0.084  0.610            0.057
-fabric           fast     0.425     0.437  0.484   0.060  0.415            0.033
-scan (shift)     slow     2.118     2.199  2.502   0.385  2.093
-scan (shift)     typical  1.363     1.420  1.583   0.220  1.352
-scan (shift)     fast     0.939     0.981  1.076   0.137  0.934
+core_w (wide)    slow     2.160     2.259  2.360   0.201  2.150
+core_w (wide)    typical  1.401     1.460  1.527   0.125  1.390
+core_w (wide)    fast     0.962     1.005  1.053   0.091  0.956
+core_n (narrow)  slow     2.713     2.813  2.914   0.201  2.677
+core_n (narrow)  typical  1.750     1.809  1.876   0.125  1.722
+core_n (narrow)  fast     1.196     1.238  1.286   0.091  1.179
+sample           slow     1.447     1.462  1.494   0.047  1.393            0.011
+sample           typical  0.922     0.935  0.955   0.033  0.891            0.013
+sample           fast     0.627     0.638  0.652   0.026  0.607            0.008
+fabric           slow     0.993     1.035  1.139   0.145  0.985            0.039
+fabric           typical  0.642     0.664  0.749   0.108  0.632            0.026
+fabric           fast     0.445     0.457  0.527   0.082  0.434            0.018
+scan (shift)     slow     2.055     2.164  2.485   0.429  2.060
+scan (shift)     typical  1.338     1.402  1.613   0.275  1.335
+scan (shift)     fast     0.923     0.969  1.132   0.209  0.922
 ===============  =======  ========  =====  ======  =====  ===============  =========
 
-Every clock meets its limits at the slow corner; ``core_n`` has 125 ps to spare. Each
-of the 378 clock gates of the RTL has copies that serve at most four registers
-(specification, "Clock insertion budget"). The scan clock reaches all three trees through the test muxes, so its
+Every clock meets its limits at the slow corner; ``core_n`` has 86 ps to spare. Each
+of the core tree's 370 clock gates of the RTL has copies that serve at most six
+registers within 50 um, and the ungated core tree's buffers were taken to the smallest
+drive that keeps its latest arrival (specification, "Clock insertion budget"). The scan
+clock reaches all three trees through the test muxes, so its
 skew is the spread between the trees.
 
 Port budgets
@@ -378,15 +381,15 @@ block and TopVia2 arrays at each crossing of a block strap of the same net. The 
 has no other supply entry.
 
 The static IR-drop budget is 3% a rail, shared between the block and the chip.
-Sign-off's ir check on run route_7 fed the block over all its TopMetal1 pin shapes
-at once as ideal supplies, at the power of the W workload (260.7 mW) at the typical
+Sign-off's ir check on run route_8 fed the block over all its TopMetal1 pin shapes
+at once as ideal supplies, at the power of the W workload (224.8 mW) at the typical
 corner (1.20 V):
 
 =====  ===================================  =========================
-rail   block's own drop, route_7 sign-off   left to the chip's grid
+rail   block's own drop, route_8 sign-off   left to the chip's grid
 =====  ===================================  =========================
-VDD    0.062% (0.746 mV)                    2.938% (35.25 mV)
-VSS    0.057% (0.686 mV)                    2.943% (35.31 mV)
+VDD    0.063% (0.751 mV)                    2.937% (35.25 mV)
+VSS    0.063% (0.751 mV)                    2.937% (35.25 mV)
 =====  ===================================  =========================
 
 The chip's share counts from its bumps or pads to the block's TopMetal1 straps,
@@ -469,7 +472,7 @@ Chains
 ~~~~~~
 
 The eight chains hold 29,877 scan flops, stitched by location. Their lengths are
-those of the stitch report of run route_7 (the same as run route_6's, since the
+those of the stitch report of run route_8 (the same as run route_6's, since the
 clock tree stage comes after the stitch), which a trace of the netlist from each
 ``scan_out`` back to its ``scan_in`` (tests/scan_chains.py) confirms:
 
@@ -485,10 +488,10 @@ chain   length  trees, in shift order
 Each lockup latch (``sg13g2_dllrq_1``) is open while the launching tree's clock is low
 and holds the bit for half a cycle where the chain passes to the next tree.
 ``scan_lockup_0`` stands beside the last sample-tree flop of chain 0 and
-``scan_lockup_1`` beside the last core-tree flop of chain 7, in run route_7 at (49.0,
+``scan_lockup_1`` beside the last core-tree flop of chain 7, in run route_8 at (49.0,
 2018.5) um and (820.3, 2128.1) um. Every chain ends on a flop with a reset, chain 7 on
-``u_ahb_slave.u_irq_sync.stage2``. The 5,560 clock gates (the 378 of the RTL and
-their copies) pass the clock while
+``u_ahb_slave.u_irq_sync.stage2``. The 3,086 clock gates (the 378 of the RTL and
+the 2,708 copies of the core tree's) pass the clock while
 ``scan_en`` is high.
 
 Tester timing
@@ -515,10 +518,10 @@ delays count from the mean scan arrival at the registers, which lies 0 to 3.0 ns
 after the pin's edge, so the windows above are widened by that spread (inputs 5.0 to
 12.0 ns, outputs at most 10.0 ns and at least 5.0 ns before the next edge), as the
 specification's section "Scan pin timing" derives. Sign-off passed ``shift`` at every
-corner on run route_7. Timed with the same constraints and the views' slow SPEF at the
-slow corner, the scan pins have ample slack: ``scan_in`` 24.1 ns for setup and 5.3 ns
-for hold at the chain heads, ``scan_out`` 26.8 ns and 5.6 ns, and the functional
-outputs 27.3 ns and 5.5 ns.
+corner on run route_8. Timed with the same constraints and the views' slow SPEF at the
+slow corner, the scan pins have ample slack: ``scan_in`` 24.0 ns for setup and 5.3 ns
+for hold at the chain heads, ``scan_out`` 26.9 ns and 5.6 ns, and the functional
+outputs 27.3 ns and 5.4 ns.
 
 What was not timed, and what pattern generation must do about it:
 
@@ -527,8 +530,8 @@ What was not timed, and what pattern generation must do about it:
   tree. The chip's test timing must time it against the window above.
 * The capture cycle (``scan_en`` low with ``clk_scan`` running) is no sign-off mode.
   In capture the core, sample and fabric trees all hang on ``clk_scan``, and their
-  sinks spread over the scan clock's skew in the table above (0.385 ns at the slow
-  corner, 0.137 ns at the fast one). Paths inside one tree are timed in ``wide`` and
+  sinks spread over the scan clock's skew in the table above (0.429 ns at the slow
+  corner, 0.209 ns at the fast one). Paths inside one tree are timed in ``wide`` and
   ``narrow`` at a shorter period. The paths between trees (the FIFO pointers and
   words, the register handshake, the status and interrupt levels) are asynchronous
   in use, bounded in delay and never checked for hold, so in capture a crossing path

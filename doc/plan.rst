@@ -499,8 +499,8 @@ Placement by unit
 
 .. image:: placed_units.png
 
-The picture is the detailed placement of run route_6, which run route_7 shares byte for
-byte (its flow changes only from the clock tree on), drawn by
+The picture is the detailed placement of run route_6, which runs route_7 and route_8
+share byte for byte (their flows change only from the clock tree on), drawn by
 scripts/unit_picture.py (``make unit-picture``), which also prints the table below.
 A cell takes the unit that its instance name starts with. Synthesis names the cells
 that it builds by number only, so each of these joins the unit of the registers that
@@ -563,40 +563,50 @@ The W path is about 0.4 ns shorter. The trunk runs on Metal4 and Metal5 at doubl
 width and spacing from the corner to the centre of the sinks, the macro clock pins hang
 on the register tree, and the north-east branch has no clock gate.
 
-Run route_7 (runs/route_7.rst) spends the N path to its latest register (a dump
-register of lag cell 10 in unit 0, behind a copy of its clock gate) as follows, routed
-and extracted at the slow corner with its maximum RC, late:
+Run route_8 (runs/route_8.rst), the database of release 1.2, spends the N path to its
+latest register (a shadow register of beam 4's code generator, behind a copy of its
+clock gate) as follows, routed and extracted at the slow corner with its maximum RC,
+late (``make gate-table``):
 
 ==========================================  =====
 item                                        ns
 ==========================================  =====
 pin and the buffer of the divider's clock   0.17
 divider clock-to-output (drive 2)           0.31
-divider buffer (drive 8)                    0.12
-two glitch-free muxes, NAND2 of drive 2     0.32
-trunk of two buffers, 2.2 mm to the centre  0.35
-eight levels of the tree builder            1.39
-copy of the clock gate, two registers       0.20
-total (limit 3.0)                           2.875
+divider buffer (drive 8)                    0.13
+two glitch-free muxes, NAND2 of drive 2     0.35
+trunk of two buffers, 2.2 mm to the centre  0.40
+six levels of the tree builder              1.18
+copy of the clock gate                      0.22
+buffer below the copy, six registers        0.15
+total (limit 3.0)                           2.914
 ==========================================  =====
 
-The budget's two leaf levels became eight buffer levels and a clock gate. The 28,593
-sinks need at least five levels at the kit's fan-out limit of 8, and the tree builder
-balances each clock gate's branch against the ungated registers. The kit's one clock
-gate with a test enable has drive 1, so a gate of 12 to 545 registers drove one to
-four buffer levels of its own. In run route_6 the builder reached the gates up to
-0.88 ns before their last registers, the gated registers arrived 0.03 to 0.06 ns later
-than the ungated ones on average, and the latest, behind a gate of 12 with a buffer
-below it (0.45 ns for the two), arrived at 3.004 ns, 4 ps over the limit. The clock
-tree stage now gives each gate copies, so that a gate serves at most four registers
-within 30 um, on the same clock, enable and test enable: 5,560 gates in all where the
-RTL has 378. A gate then drives its registers or one buffer of drive 8, the builder
-reaches the gates at most 0.40 ns before their last registers, and the mean arrival
-falls from 2.882 to 2.785 ns. The total is 2.875 ns, 125 ps under the limit, and the
-W path is 0.55 ns shorter (2.327 ns); skew is 0.160 ns. The copies cost power: the W
-workload takes 30 mW more than in run route_6 (runs/route_7.rst). Sample and fabric
-trees stay local to their edges (1.56 and 1.11 ns insertion, 0.09 and 0.13 ns skew,
-against 2.7 and 0.5 ns).
+The budget's two leaf levels became six to eight buffer levels and a clock gate. The
+28,593 sinks need at least five levels at the kit's fan-out limit of 8, and the tree
+builder balances each clock gate's branch against the ungated registers. The kit's one
+clock gate with a test enable has drive 1, so a gate of 12 to 545 registers drove one
+to four buffer levels of its own. In run route_6 the builder reached the gates up to
+0.88 ns before their last registers, and the latest register, behind a gate of 12 that
+drove two buffers (0.44 ns for the gate and the buffer), arrived at 3.004 ns, 4 ps
+over the limit. The clock tree stage therefore gives each gate of the core tree copies,
+on the same clock, enable and test enable, so that a gate serves at most six registers
+within 50 um through one buffer: 2,708 copies of the 378 gates. Run route_7 had
+copies of four within 30 um on every tree (5,182), for 2.875 ns, but they cost 30 mW
+in the W workload; six within 50 um cost 27 ps of insertion against them and save
+16 mW once the recovery below is applied to both (runs/route_8.rst, trials A1 and
+A5).
+
+The builder sizes every buffer for the deepest branch, though most branches are
+balanced to it by padding. A power recovery step after the tree therefore takes each
+buffer of the ungated core tree to the smallest drive (16, 8, 4 or 2) whose sinks
+still arrive no later than the tree's latest sink, with at most 0.18 ns of slew at
+them at the slow corner (the sign-off bound is 0.15 ns at the typical corner, where
+slews are about two thirds of the slow corner's). In run route_8 it took 1,774 buffers
+to drive 2 and 271 to drive 4, of 2,654. The total is 2.914 ns, 86 ps under the limit,
+with the W path at 2.360 ns and a skew of 0.201 ns, and the W workload's clock power is
+53.9 mW (route_6: 57.7, route_7: 88.6). Sample and fabric trees stay local to their
+edges (1.49 and 1.14 ns insertion, 0.05 and 0.15 ns skew, against 2.7 and 0.5 ns).
 
 Scan pin timing
 ~~~~~~~~~~~~~~~

@@ -1,7 +1,61 @@
-Power in N, runs route_4, route_6 and route_7
-=============================================
+Power in N, runs route_4 to route_8
+===================================
 
-Run route_7, the signed-off database, with the same targets and workloads as
+Windows, runs route_6, route_7 and route_8
+-------------------------------------------
+
+The whole-run figures below count the N case's first 26.8 us, which run at the W
+rate, and the W workload's first 27.4 us before the run state. ``make
+power-wide-window`` and ``make power-narrow-window`` run sign-off's power check with
+a window (signoff/power_window_wide.toml and power_window_narrow.toml, which add
+``from_ns`` and ``to_ns`` to the configuration): W over its run state, 27,354.0 to
+222,530.5 ns, and N from the switch to N at 26,810.3 ns to the end of the run at
+304,921.8 ns (the times of ``make core-clock-count`` below). The specification's
+statement that N halves clock power is judged on the windows: N's clock power at
+most 0.52 of W's, since the fabric tree stays at 100 MHz. Run route_7 was measured
+so before the clock tree stage changed, and runs route_6 and route_8 beside it
+(``CPUS=12-14 THREADS=3``, about 9 minutes a run):
+
+==========================  ===============  ===============  ===============
+mW, total / clock           run route_6      run route_7      run route_8
+==========================  ===============  ===============  ===============
+W, whole run                230.3 / 57.7     260.7 / 88.6     224.8 / 53.9
+W, run state                243.1 / 58.1     273.6 / 89.3     237.7 / 54.5
+N, whole run                121.3 / 31.5     137.7 / 48.2     118.3 / 29.5
+N, from the switch          119.8 / 29.3     135.1 / 44.9     117.1 / 27.5
+N / W clock, whole runs     0.546            0.544            0.546
+N / W clock, windows        0.504            0.502            0.505
+==========================  ===============  ===============  ===============
+
+By tree over the windows (``make clock-power-split`` on the windowed reports), mW,
+W / N:
+
+====================================  ===============  ===============  ===============
+tree                                  run route_6      run route_7      run route_8
+====================================  ===============  ===============  ===============
+core tree below the rate mux          57.14 / 28.59    87.07 / 43.53    53.41 / 26.69
+clk_core to the muxes, with divider   0.06 / 0.05      0.06 / 0.05      0.07 / 0.06
+sample tree                           0.52 / 0.26      1.79 / 0.89      0.50 / 0.25
+fabric tree                           0.44 / 0.44      0.42 / 0.42      0.53 / 0.53
+all trees                             58.16 / 29.34    89.33 / 44.89    54.50 / 27.53
+sign-off's clock figure               58.13 / 29.32    89.31 / 44.87    54.47 / 27.51
+====================================  ===============  ===============  ===============
+
+Over the windows N's clock power is 0.502 of W's in run route_7 and 0.505 in run
+route_8, within 0.52: the statement holds. The core tree alone halves (0.500 in both
+runs), and the sample tree follows its clock. What lies above half of W's is the
+fabric tree, which takes the same 0.4 to 0.5 mW in both modes, and the divider side of
+``clk_core``, which runs at the full rate in N too. The whole-run ratio of 0.54 to
+0.55 came from the N case's first 26.8 us at the W rate, as estimated below for run
+route_4. The windowed W figure is higher than the whole-run one because the time
+before the run state, with the core idle, is left out. Run route_8's whole-run
+reports are the power check of the signed-off run (W) and ``make power-narrow``
+(N); the window reports come from the targets above, all on the same DEF.
+
+Run route_7
+-----------
+
+Run route_7, the database signed off for release 1.1, with the same targets and workloads as
 below (``make power-narrow``, ``make power-wide``, ``make power-compare`` and
 ``make clock-power-split`` on its build, ``CPUS=10-14 THREADS=5``), all items of
 the power check passed:

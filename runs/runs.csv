@@ -8,3 +8,9 @@ route_4,detailed route and sign-off,0.462,0.000,0.067,4,0,3621510,ec9fcbd
 route_5,detailed route (sign-off stopped at the scan port constraints),,,,,0,,c3eac24
 route_6,detailed route and sign-off,0.484,0.000,0.072,20,0,3646827,616196e
 route_7,detailed route and sign-off,0.396,0.000,0.072,11,0,3824110,587747b
+trial_8a1,clock tree trial routed and extracted: copies 4 in 30 um on all trees with power recovery (core_n 2.887 ns; W 240.6 mW; clock 69.8 mW),,,,,0,,uncommitted
+trial_8a2,clock tree trial routed and extracted: copies 8 in 60 um on all trees with power recovery (core_n 2.958 ns),,,,,0,,uncommitted
+trial_8a3,clock tree trial routed and extracted: no copies with power recovery (core_n 2.994 ns; W 208.7 mW; clock 38.1 mW),,,,,0,,uncommitted
+trial_8a4,clock tree trial routed and extracted: copies 4 in 50 um on the core tree with power recovery (core_n 2.893 ns; W 232.3 mW; clock 61.2 mW),,,,,0,,uncommitted
+trial_8a6,clock tree trial routed and extracted: copies 4 in 70 um on the core tree with power recovery (core_n 2.968 ns),,,,,0,,uncommitted
+route_8,detailed route and sign-off,0.388,0.000,0.072,18,0,3703924,925924f

@@ -10,7 +10,7 @@ corner (1.08 V, 125 C) in the modes `wide` (L5), `narrow` (C/A) and `shift` (sca
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed database of run route_7 (runs/route_7.rst): Metal4 and
+The picture is the routed database of run route_8 (runs/route_8.rst): Metal4 and
 Metal5 over the cells, with the dump store and map accumulation macros along the
 south-east edge, the readout macros in the north-east and the beam model macro in the
 north-west. doc/placed.png is its placement as a map of cell density, and
@@ -19,23 +19,24 @@ unit").
 
 ## Targets and results
 
-Figures are from run route_7 (runs/route_7.rst): `make signoff` from a clean clone of
-commit 587747b, which built the layout, ran the whole sign-off on its DEF and GDS
-and then the project's own checks on the same database. Timing is sign-off's,
-extracted at each corner, with 5% OCV.
+Figures are from run route_8 (runs/route_8.rst), release 1.2: `make signoff` from a
+clean clone of commit 925924f, which built the layout, ran the whole sign-off on its
+DEF and GDS and then the project's own checks on the same database. Timing is
+sign-off's, extracted at each corner, with 5% OCV.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner | 6.109 ns (163.68 MHz) | setup slack +0.396 (wide), +1.324 (narrow), +0.649 (shift) ns; no negative slack at any corner | sign-off slack |
+| core clock, slow corner | 6.109 ns (163.68 MHz) | setup slack +0.388 (wide), +1.276 (narrow), +0.589 (shift) ns; no negative slack at any corner | sign-off slack |
 | hold, every corner | no violation | +0.072 ns worst (fast corner) | sign-off slack |
 | throughput | 4 core cycles a word | 4 | bench workload run |
 | lag updates a word | 256 | 256 | bench workload run |
 | FIFO output to accumulator | at most 10 core cycles, both rates | 6, 7, 8 and 9 cycles for a unit's beams 0 to 3, the last term taken at the tenth edge | assertions in the lag correlator, in every bench run |
-| core insertion, W and N | 3.0 ns, skew 0.6 ns | W 2.327 ns, N 2.875 ns (125 ps to spare), skew 0.160 ns (slow corner, its maximum RC, 5% late derate) | `make clock-insertion` |
-| sample and fabric insertion | 2.7 ns, skew 0.5 ns | 1.555 / 1.109 ns, skew 0.087 / 0.127 ns | `make clock-insertion` |
+| core insertion, W and N | 3.0 ns, skew 0.6 ns | W 2.360 ns, N 2.914 ns (86 ps to spare), skew 0.201 ns (slow corner, its maximum RC, 5% late derate) | `make clock-insertion` |
+| release 1.2 aims | `core_n` insertion at most 2.95 ns; W workload over the whole run: clock power at most 66 mW, total at most 240 mW | 2.914 ns; 53.9 mW and 224.8 mW (release 1.1: 2.875 ns, 88.6 and 260.7 mW) | `make clock-insertion`, sign-off power |
+| sample and fabric insertion | 2.7 ns, skew 0.5 ns | 1.494 / 1.139 ns, skew 0.047 / 0.145 ns | `make clock-insertion` |
 | clock uncertainty, setup / hold | core_w 0.183 / 0.05, core_n 0.367 / 0.05, sample 0.733 (W) and 1.466 (N) / 0.05, fabric 0.3 / 0.05, scan 1.2 / 0.05 ns | as specified in every mode | sign-off sdc |
 | sample bus budget | data changes 2 to 11 ns (W), 2 to 22 ns (N) after `clk_smp` at the pin | as specified, met at every corner | sign-off sdc and slack |
-| AHB-Lite and irq budget | 4.5 ns in, 4.0 ns out, against the mean fabric arrival | as specified, met; port registers within 0.095 ns of the mean | sign-off sdc, slack and clocks |
+| AHB-Lite and irq budget | 4.5 ns in, 4.0 ns out, against the mean fabric arrival | as specified, met; port registers within 0.039 ns of the mean | sign-off sdc, slack and clocks |
 | scan pins | tester drives 8 to 12 ns after the `clk_scan` edge, strobes at 34 ns | met in `shift` at every corner, with the windows widened by the tree's spread | sign-off sdc and slack |
 | pin sides | sample bus west, AHB-Lite and irq north, scan south, clocks and resets at the south-west corner | 131 pins west, 98 north, 21 south, none east; clock pins 73 to 94 um from the corner | `make check-floorplan`, views/pin_order.csv |
 | routing layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal wire above Metal5, no supply above TopMetal1, supply pins on TopMetal1 | sign-off routing and grid |
@@ -43,13 +44,38 @@ extracted at each corner, with 5% OCV.
 | mode switches | 16 at random phase, no phase under half a W period, correct dumps | four seeds pass: shortest phase 3.054 ns, 17 dump maps each | `make mode-switch` |
 | scan | eight chains within one flop, entered with `clk_core` stopped | 3,735 and 3,734 flops, two lockup latches, every chain shifts with the tester's timing | `make scan-shift` |
 | four-state reset | no control output unknown after reset | none, on the RTL and on the routed netlist | `make reset-xcheck` |
-| static IR drop | 3% a rail | 0.062% | sign-off ir |
+| static IR drop | 3% a rail | 0.063% | sign-off ir |
 | DRC, LVS, antennas, routing | clean | clean, 0 router violations | sign-off |
 | equivalence, routed netlist to RTL | proved | proved (scan held off; the project's proof merges the clock gate copies into their gates first) | sign-off equiv, `make ci` |
-| size | about 110,000 cells | 90,867 synthesized, 127,482 placed and routed (5,182 of them copies of clock gates) | sign-off size and placement |
+| size | about 110,000 cells | 90,867 synthesized, 123,621 placed and routed (2,708 of them copies of clock gates) | sign-off size and placement |
 | coverage | 90% of lines and branches | 99.5% / 99.0% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30 (90%), control 100%; the three survivors fail unit tests | sign-off mutants, `make mutant-answers` |
-| power | N halves clock power | W workload 260.7 mW (clock 88.6 mW); narrow case 137.7 mW (clock 48.2 mW, 0.54 of W's) | sign-off power, `make power-narrow` (runs/power_narrow.rst) |
+| power | N halves clock power (N's at most 0.52 of W's over the windows) | W workload 224.8 mW (clock 53.9 mW), 237.7 mW over its run state (clock 54.5 mW); N from the switch 117.1 mW (clock 27.5 mW, 0.505 of W's); whole N case 118.3 mW (clock 29.5 mW) | sign-off power, `make power-narrow`, `make power-wide-window`, `make power-narrow-window` (runs/power_narrow.rst) |
+
+## Release 1.2
+
+Release 1.2 is commit 925924f (run route_8, runs/route_8.rst). It recovers the clock
+power that release 1.1 (commit 587747b) spent on the clock gate copies, at nearly the
+same `core_n` insertion. The layout changes only in the clock tree stage: the core
+tree's clock gates get copies for groups of at most six registers within 50 um (1.1:
+four within 30 um, on every tree), the sample tree's gates get none, and a power
+recovery step takes each buffer of the ungated core tree to the smallest drive whose
+sinks still arrive no later than the tree's latest sink. Against release 1.1: 2,708
+copies for 5,182, 1,774 clock buffers of drive 2 and 271 of drive 4, W workload
+224.8 mW for 260.7 (clock 53.9 mW for 88.6), `core_n` insertion 2.914 ns for 2.875,
+skew 0.201 ns for 0.160, and setup slack in `wide` +0.388 ns for +0.396. The RTL, the
+testbench and the power workloads are unchanged. New targets measure what the release
+was judged by: `power-wide-window` and `power-narrow-window` (sign-off's power check
+over the W run state and over N from the switch) and `gate-table` (each clock gate's
+registers, span and latest arrival, and the clock path to the latest register).
+
+`make signoff SIGNOFF_FLAGS="--record -j 8"` from a clean clone of commit 925924f, with
+build/ empty, rebuilt the layout and ended **SIGNOFF PASS** (30 checks passed, none
+failed; frozen, levels, faults and record not applicable); the project's own checks
+then passed 13 of 13 with none missed, and every damaged view failed its read-back
+(43 minutes in all). Its final DEF is byte for byte the one built in the working copy.
+A clean clone of release 1.1's commit 587747b, built here to its final
+DEF with `make final`, gave run route_7's DEF byte for byte.
 
 ## Release 1.1
 
@@ -62,7 +88,8 @@ with none missed, and every damaged view failed its read-back (50 minutes in all
 Its final DEF is byte for byte the one built in the working copy. `make release`
 (sign-off with `--release`) on the same database, from a clean clone of commit f4722e6,
 then ended **SIGNOFF PASS** too, with 31 checks passed, the record check among them,
-and nothing open. Later commits change only records, documents and CI's package step.
+and nothing open. The commits after it up to bdc1013 change only records, documents
+and CI's package step.
 
 `make views` builds the hand-off views into build/views/ and reads each one back: the
 GDS, the LEF abstract, the routed netlist with and without supply pins, SPEF at the
@@ -92,22 +119,29 @@ Closed:
   read-back.
 - Clock insertion and skew of every clock within their limits at the slow corner
   (`make clock-insertion`); signoff/pending is empty.
+- Clock power: release 1.2 brings the W workload's clock power from 88.6 to 53.9 mW
+  (total 260.7 to 224.8 mW) with `core_n` at 2.914 ns, under the 2.95 ns aimed at.
+- N halves clock power over the windows that the specification's statement is judged
+  by: N's clock power is 0.505 of W's, within 0.52 (runs/power_narrow.rst).
 - RTL freeze.
 
 Open, or not checked:
 
-- `core_n` insertion is 2.875 ns against its 3.0 ns limit at the slow corner with its
-  maximum RC and the 5% late derate: 125 ps to spare, short of the 150 ps that were
-  aimed at. The clock gate copies that gained it cost 30.4 mW in the W workload
-  (230.3 to 260.7 mW, clock power 57.7 to 88.6 mW) and 5,182 cells
-  (runs/route_7.rst, runs/power_narrow.rst).
+- `core_n` insertion is 2.914 ns against its 3.0 ns limit at the slow corner with its
+  maximum RC and the 5% late derate: 86 ps to spare, short of the 150 ps that were
+  aimed at in release 1.1 (2.875 ns then, 125 ps). Release 1.2 traded 39 ps of it for
+  34.7 mW of clock power in W (runs/route_8.rst).
+- The power recovery bounds each buffer's sinks with the placement's parasitics; the
+  routed insertion is measured after it, not bounded by it. The tree builder's results
+  move by tens of picoseconds with any change of its sinks, so the trials that chose
+  the group size of the copies rank the settings only roughly.
 - `BEAMS` = 12 does not build, since the memory wrappers do not take the 512-word
   macros that it needs. `BEAMS` = 8 came nearest the planned 110,000 cells
   (runs/synth_1.rst).
 - The kit's extra DRC rules and the density rules are not run (sign-off leaves them
   out at this size), and no density fill is inserted.
 - Static IR drop is fed over all top-metal supply pins, not from bumps or pads.
-- 582 of 93,863 compare points of sign-off's RTL check rest on random cycles.
+- 583 of 93,863 compare points of sign-off's RTL check rest on random cycles.
 - The hold false path into the rate mux's first synchronizer stages rests on an
   argument and the clock and reset unit test, not on a formal proof
   (runs/route_4.rst).
@@ -117,9 +151,10 @@ Open, or not checked:
   gate's; sign-off's equiv check compares the copies as they stand.
 - The changes of `scan_en` and the capture cycle of scan test are timed in no
   sign-off mode, and no test patterns were generated (doc/integration.rst).
-- Clock power in N is 0.54 of W's, not half, mainly because the narrow case runs its
-  first 27 us at the W rate before the host selects N (runs/power_narrow.rst). A run at
-  N throughout was not measured.
+- Over the whole runs, clock power in N is 0.55 of W's, since the narrow case runs its
+  first 27 us at the W rate before the host selects N; the windows leave that out. The
+  power figures come from zero-delay activity at the typical corner, one seed each
+  (runs/power_narrow.rst).
 
 ## RTL freeze
 
@@ -161,8 +196,8 @@ runs sign-off's release bars on the same database. Other targets: `synth`,
 `synth-units`, `place`, `route`, `final`, `gds`, `views`, `views-bad`, `views-update`,
 `clock-insertion`, `clock-table`, `scan-shift`, `reset-xcheck`, `mode-switch`,
 `memory-scramble`, `mutant-answers`, `picture`, `layout-picture`, `unit-picture`,
-`power-wide`, `power-narrow`, `power-compare`, `clock-power-split` and
-`core-clock-count`. Stages rerun when the content of their inputs changes.
+`power-wide`, `power-narrow`, `power-wide-window`, `power-narrow-window`,
+`power-compare`, `clock-power-split`, `core-clock-count` and `gate-table`. Stages rerun when the content of their inputs changes.
 
 The project needs the machine's `signoff` command, which is its sign-off; only SIGNOFF
 PASS is signed off. The synthesis, place-and-route, simulation and equivalence tools,
