@@ -398,6 +398,29 @@ every strap, the drop along a strap between two of the chip's via landings is in
 neither figure. The chip's analysis must therefore take in the block's TopMetal1
 straps, or land on them often enough that this drop stays small.
 
+Power
+~~~~~
+
+For the chip's power budget, sign-off's power check on run route_8 at the typical
+corner (1.20 V, 25 C), with the activity of the bench's W workload and N case on the
+routed netlist (zero delay, so glitches are left out), in mW:
+
+===============================  =======  =======  ===============================
+run                              total    clock    clock by tree: core / sample /
+                                                   fabric
+===============================  =======  =======  ===============================
+W workload, whole run            224.8    53.9     52.92 / 0.50 / 0.53
+W workload, run state only       237.7    54.5     53.47 / 0.50 / 0.53
+N case, whole run                118.3    29.5     28.70 / 0.25 / 0.53
+N case, from the switch to N     117.1    27.5     26.75 / 0.25 / 0.53
+===============================  =======  =======  ===============================
+
+Leakage is 0.04 mW; the 13 SRAM macros take 0.4 mW in W. The core tree's figure
+includes ``clk_core`` to the rate mux and the divider. The windows (run state, and N
+from the switch) are those of ``make power-wide-window`` and ``make
+power-narrow-window``; the other rows are ``make signoff`` and ``make power-narrow``
+(runs/power_narrow.rst).
+
 Layers over the block
 ---------------------
 

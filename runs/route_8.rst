@@ -84,6 +84,57 @@ No own check is a listed miss: signoff/pending is empty. The mode-switch run pas
 all four seeds with 17 dump maps compared each, against a phase limit of 3.054 ns at
 the rate mux output. ``make signoff`` ended with status 0 after 43 minutes.
 
+Release run
+-----------
+
+``make release`` (``signoff run signoff/dunajec_bf.toml --release``) ran on the same
+database from a clean clone of commit 161505c, which adds this record, the renewed
+runs/signoff.csv and the documents to commit 925924f, with the build folder of the run
+above. It built nothing again and compared the figures with the renewed
+runs/signoff.csv. It took 22 minutes, beside a CI run::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      2 of 2 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 14 s
+    PASS  structure    7 of 7 items passed, 65 s
+    PASS  antenna      1 of 1 items passed, 94 s
+    PASS  placement    3 of 3 items passed, 107 s
+    PASS  grid         7 of 7 items passed, 108 s
+    PASS  bench        18 of 18 items passed, 119 s
+    PASS  equiv        6 of 6 items passed, 250 s
+    PASS  crossings    13 of 13 items passed, 395 s
+    PASS  coverage     3 of 3 items passed, 431 s
+    PASS  parasitics   3 of 3 items passed, 463 s
+    PASS  electrical   28 of 28 items passed, 464 s
+    PASS  corners      15 of 15 items passed, 472 s
+    PASS  slack        60 of 60 items passed, 473 s
+    PASS  macros       15 of 15 items passed, 487 s
+    PASS  power        5 of 5 items passed, 973 s
+    PASS  gatesim      24 of 24 items passed, 1016 s
+    PASS  routing      6 of 6 items passed, 1127 s
+    PASS  constrained  26 of 26 items passed, 1148 s
+    PASS  clocks       21 of 21 items passed, 1148 s
+    PASS  exceptions   3 of 3 items passed, 1148 s
+    PASS  sdc          35 of 35 items passed, 1149 s
+    PASS  mutants      2 of 2 items passed, 1164 s
+    PASS  ir           2 of 2 items passed, 1168 s
+    PASS  lvs          12 of 12 items passed, 1196 s
+    PASS  drc          3 of 3 items passed, 1316 s
+    PASS  rtl          7 of 7 items passed, 1316 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dunajec_bf: 31 passed; not applicable: frozen, levels, faults
+
+The CI run beside it, ``.ci/run`` on another clean clone of commit 161505c with an
+empty HOME and only the system's PATH, passed 22 checks with none failed and no
+listed miss in 29 minutes, and its flow rebuilt run route_8's final DEF byte for byte.
+A clean clone of release 1.1's commit 587747b, built with ``make final``, rebuilt run
+route_7's final DEF byte for byte.
+
 Before and after
 ----------------
 
@@ -286,6 +337,12 @@ showed:
 - In A4 the latest sink was an ungated register that the recovery had slowed to the
   bound; the recovery judges arrivals with the placement's parasitics, which differ
   from the routed ones by some picoseconds, so it may cost a little insertion.
+
+The builder's balance was kept. Without its insertion delays behind the gates the
+skew rose to 1.3 ns (runs/route_7.rst), and the hold repair would have had to pay for
+it; the recovery instead spends the balance's slack on smaller buffers in the early
+branches. The flow inserted 992 hold buffers in run route_8, against 1,037 in run
+route_7 and 1,152 in run route_6.
 
 The tree builder's results move by tens of picoseconds with any change of its sinks
 (runs/route_7.rst), so single trials rank the settings only roughly.

@@ -74,7 +74,9 @@ build/ empty, rebuilt the layout and ended **SIGNOFF PASS** (30 checks passed, n
 failed; frozen, levels, faults and record not applicable); the project's own checks
 then passed 13 of 13 with none missed, and every damaged view failed its read-back
 (43 minutes in all). Its final DEF is byte for byte the one built in the working copy.
-A clean clone of release 1.1's commit 587747b, built here to its final
+`make release` (sign-off with `--release`) on the same database, from a clean clone of
+commit 161505c (records and documents on top of 925924f), then ended **SIGNOFF PASS**
+too, with 31 checks passed, the record check among them, and nothing open. A clean clone of release 1.1's commit 587747b, built here to its final
 DEF with `make final`, gave run route_7's DEF byte for byte.
 
 ## Release 1.1
@@ -184,10 +186,11 @@ the project's own checks of the routed design (floorplan and scan targets, clock
 insertion, scan shift, four-state reset runs of the RTL and the routed netlist, and the
 mode-switch simulation), each with its bad input where it has one. A check whose miss
 stands in signoff/pending is printed as MISS and counts as neither passed nor failed.
-It prints `N passed, N failed` last. A clean clone of commit 9beb3a9 passed `.ci/run`
-in 22 minutes here, with an empty HOME and only the system's PATH (22 passed, 0 failed,
-no listed miss), and its flow rebuilt the final DEF of run route_7 byte for byte. Where
-the system's Python refuses pip, `.ci/run` takes numpy and pytest from apt.
+It prints `N passed, N failed` last. A clean clone of commit 161505c passed `.ci/run`
+in 29 minutes here, with an empty HOME and only the system's PATH (22 passed, 0 failed,
+no listed miss), and its flow rebuilt the final DEF of run route_8 byte for byte. Where
+the system's Python refuses pip, `.ci/run` takes numpy and pytest from apt; the
+presence of the installed tools is checked by tools/present.sh.
 
 `make signoff` rebuilds the layout to GDS, builds the views, runs the whole sign-off
 command, the own checks (`scripts/check.sh own`) and the views' bad inputs, and fails
