@@ -209,7 +209,10 @@ The cause, in figures
 ``make gate-table`` (scripts/gate_table.tcl and gate_table.py) lists each clock gate of
 the RTL with its copies, the registers below it, their span and the latest arrival of
 the core clock in N at the slow corner (views' slow SPEF, late derate), and then the
-clock path to the latest register stage by stage. Run route_7's path::
+clock path to the latest register stage by stage. Both scripts fail on a missing
+arrival, file or column: given a table cut to its first three columns,
+gate_table.py stopped with "FAIL gate_table: ... has no column span_x_um". Run
+route_7's path::
 
     clock path to g_unit[0].u_lag_corr.g_lag[10].u_cell.dump_i[0][8]$_DFF_PN0_/CLK, 2.8752 ns
     cell               in ns  out ns  cell ns  wire ns fanout  stage
