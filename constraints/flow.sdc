@@ -30,7 +30,9 @@ set_clock_uncertainty -setup 1.2 [get_clocks scan]
 set_clock_uncertainty -hold 0.05 [get_clocks scan]
 
 # In test the scan clock replaces every functional clock behind the test
-# muxes. scan_en stays free here, so that shift paths get hold repair.
+# muxes. scan_en stays free here, so that shift and capture paths get hold
+# repair, the paths between trees included: the crossing exceptions in
+# functional.sdc name the functional clocks alone.
 set_clock_groups -logically_exclusive -group scan -group {core_w core_n sample fabric}
 
 # scan_mode is static for a whole test and only selects clocks and resets.

@@ -31,3 +31,18 @@ set_false_path -hold -from [get_clocks $core_clock] -to [get_clocks fabric]
 set rate_mux_inputs [get_pins u_clock_reset.u_rate_mux.enable_*_meta*/D]
 set_max_delay 6.0 -ignore_clock_latency -to $rate_mux_inputs
 set_false_path -hold -to $rate_mux_inputs
+
+# SRAM READS
+# The core-clocked macros read in two cycles: the wrappers raise A_MEN and
+# A_REN for the first cycle only and load rdata_q exactly two cycles after
+# the read, which an assertion in each wrapper checks in every bench run.
+# The macro's outputs reach only rdata_q. A capture pulse after a shift
+# follows no such sequence, so the exceptions are bound to the core clocks
+# and the scan clock times these reads in one cycle.
+foreach ram {u_map_unit.u_dump_ram_0 u_map_unit.u_dump_ram_1 u_map_unit.u_dump_ram_2 u_map_unit.u_dump_ram_3
+             u_map_unit.u_acc_ram_0 u_map_unit.u_acc_ram_1 u_map_unit.u_acc_ram_2 u_map_unit.u_acc_ram_3
+             u_weight_gen.u_model_ram} {
+  # two-cycle read from the macro to its capture register
+  set_multicycle_path 2 -setup -from [get_pins $ram.u_macro/A_CLK] -to [get_clocks $core_clock]
+  set_multicycle_path 1 -hold -from [get_pins $ram.u_macro/A_CLK] -to [get_clocks $core_clock]
+}

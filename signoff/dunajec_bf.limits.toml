@@ -54,9 +54,10 @@ period_ns = 10.0
 uncertainty_ns = [0.05, 0.3]
 
 # SCAN CLOCK
+# shift and the capture cycle between shifts
 [[timing.clock]]
 name = "scan"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 

@@ -30,6 +30,10 @@ sdc = ["constraints/narrow.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -48,19 +52,26 @@ stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the layout flow"
 
 # SCAN PORTS
-# the tester's timing at the pins in shift (8 to 12 ns in, strobe at 34 ns),
-# counted from the mean arrival, which lies 0 to 3.0 ns after the pin's edge
+# the tester's timing at the pins in shift and capture (8 to 12 ns in,
+# strobe at 34 ns), counted from the mean arrival, which lies 0 to 3.0 ns
+# after the pin's edge
 [[timing.port]]
 name = "scan_in*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [5.0, 12.0]
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [5.0, 10.0]
 
-# the tester strobes the functional outputs with scan_out
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [5.0, 12.0]
+
+# the tester strobes the functional outputs with scan_out, and in capture
+# applies the functional inputs in the window of scan_in
 [[timing.port]]
 name = "ahb_hr*"
 modes = ["shift"]
@@ -68,8 +79,19 @@ output_ns = [5.0, 10.0]
 
 [[timing.port]]
 name = "irq"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [5.0, 10.0]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["capture"]
+input_ns = [5.0, 12.0]
+output_ns = [5.0, 10.0]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["capture"]
+input_ns = [5.0, 12.0]
 
 # STRUCTURE
 [[allow]]
