@@ -171,13 +171,16 @@ gds: $(B)/final.gds
 # HAND-OFF VIEWS
 # What chip integration receives, written from the final database into
 # $(V): the GDS, the LEF abstract, the netlist with and without supplies,
-# SPEF and Liberty models at three corners, a standalone SDC for each mode
-# and the pin order. Each view is then read back by the tool that takes it.
+# SPEF at three corners, Liberty models of the functional modes at three
+# corners and of the test modes at the slow and fast ones, a standalone SDC
+# for each mode and the pin order. Each view is then read back by the tool that takes it.
 .PHONY: views views-bad views-update
 V            := build/views
-VIEW_MODES   := wide narrow shift
+VIEW_MODES   := wide narrow shift capture
 MODEL_MODES  := wide narrow
+TEST_MODES   := shift capture
 VIEW_CORNERS := slow typ fast
+TEST_CORNERS := slow fast
 LIBS_slow    := $(LIBERTY_FILES)
 LIBS_typ     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                 $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
@@ -188,10 +191,10 @@ VIEW_SCRIPTS := flow/views_load.tcl flow/views_layout.tcl flow/views_parasitics.
 VIEW_ENV      = VIEWS_DIR=$(V) INPUT=$(B)/final.odb LIBS_slow="$(LIBS_slow)" LIBS_typ="$(LIBS_typ)" LIBS_fast="$(LIBS_fast)"
 LAYOUT_VIEWS := $(V)/dunajec_bf.lef $(V)/dunajec_bf.v $(V)/dunajec_bf_pg.v
 VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(V)/dunajec_bf_$(corner).spef)
-VIEW_MODELS   = $(foreach corner,$(VIEW_CORNERS),$(V)/dunajec_bf_$(1)_$(corner).lib)
+VIEW_MODELS   = $(foreach corner,$(if $(filter $(1),$(TEST_MODES)),$(TEST_CORNERS),$(VIEW_CORNERS)),$(V)/dunajec_bf_$(1)_$(corner).lib)
 VIEW_FILES   := $(V)/dunajec_bf.gds $(LAYOUT_VIEWS) $(VIEW_SPEFS) \
                 $(foreach mode,$(VIEW_MODES),$(V)/dunajec_bf_$(mode).sdc) \
-                $(foreach mode,$(MODEL_MODES),$(call VIEW_MODELS,$(mode))) $(V)/pin_order.csv
+                $(foreach mode,$(MODEL_MODES) $(TEST_MODES),$(call VIEW_MODELS,$(mode))) $(V)/pin_order.csv
 
 # The extraction runs in OpenROAD, whose adjust_rc gives the corners.
 EXTRACT_RUN = $(PIN) openroad -threads $(THREADS) -no_init -no_splash -exit
@@ -226,6 +229,7 @@ $(V)/dunajec_bf_$(1)_$(2).lib: $(V)/work/model_$(1).sdc $(V)/dunajec_bf_$(2).spe
 	$$(call view_run,views_model_$(1)_$(2),$$(VIEW_ENV) CORNERS=$(2) MODE=$(1) $$(PNR_RUN) flow/views_model.tcl,$$@)
 endef
 $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
+$(foreach mode,$(TEST_MODES),$(foreach corner,$(TEST_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
 
 $(V)/pin_order.csv: $(V)/work/views.stamp
 	python3 scripts/pin_order.py $(B)/final.def $@ || { rm -f $@; exit 1; }
@@ -250,7 +254,8 @@ $(V)/work/readback.ok: $(VIEW_FILES)
 	$(call view_check,check_layout,VIEW_LEF=$(V)/dunajec_bf.lef VIEW_NETLIST=$(V)/dunajec_bf.v $(CHECK_LAYOUT))
 	$(call view_check,check_timing_wide,$(call CHECK_MODE,wide,$(call VIEW_MODELS,wide)))
 	$(call view_check,check_timing_narrow,$(call CHECK_MODE,narrow,$(call VIEW_MODELS,narrow)))
-	$(call view_check,check_timing_shift,$(call CHECK_MODE,shift,))
+	$(call view_check,check_timing_shift,$(call CHECK_MODE,shift,$(call VIEW_MODELS,shift)))
+	$(call view_check,check_timing_capture,$(call CHECK_MODE,capture,$(call VIEW_MODELS,capture)))
 	$(call view_check,check_files,$(CHECK_FILES) $(V))
 	@cat $(foreach mode,$(VIEW_MODES),$(V)/work/slack_$(mode).txt)
 	touch $@
@@ -284,6 +289,8 @@ views-bad: $(V)/work/readback.ok
 	  $(V)/dunajec_bf.lef > $(BAD)/dunajec_bf.lef
 	@sed -e 's/{ahb_hsel /{ahb_hsel_renamed /' $(V)/dunajec_bf_wide.sdc > $(BAD)/dunajec_bf_wide.sdc
 	@sed -e 's/pin("ahb_hsel")/pin("ahb_hsel_renamed")/' $(V)/dunajec_bf_wide_typ.lib > $(BAD)/dunajec_bf_wide_typ.lib
+	@sed -e 's/{scan_in\[\*\] scan_en}/{scan_in[*] scan_enable}/' $(V)/dunajec_bf_capture.sdc > $(BAD)/dunajec_bf_capture.sdc
+	@sed -e 's/pin("scan_en")/pin("scan_enable")/' $(V)/dunajec_bf_shift_fast.lib > $(BAD)/dunajec_bf_shift_fast.lib
 	@cd $(BAD)/files && rm dunajec_bf_narrow.sdc dunajec_bf_slow.spef dunajec_bf.gds pin_order.csv \
 	  && tail -n +2 $(abspath $(V))/dunajec_bf_narrow.sdc > dunajec_bf_narrow.sdc \
 	  && ln -s dunajec_bf_typ.spef dunajec_bf_slow.spef \
@@ -294,6 +301,10 @@ views-bad: $(V)/work/readback.ok
 	$(call expect_fail,model,VIEW_NETLIST=$(V)/dunajec_bf.v VIEW_SDC=$(V)/dunajec_bf_wide.sdc \
 	  VIEW_MODELS="$(V)/dunajec_bf_wide_slow.lib $(BAD)/dunajec_bf_wide_typ.lib $(V)/dunajec_bf_wide_fast.lib" $(CHECK_TIMING),\
 	  'FAIL views: .* port ahb_hsel has no pin')
+	$(call expect_fail,capture_sdc,VIEW_NETLIST=$(V)/dunajec_bf.v VIEW_SDC=$(BAD)/dunajec_bf_capture.sdc VIEW_MODELS= $(CHECK_TIMING),'scan_enable')
+	$(call expect_fail,test_model,VIEW_NETLIST=$(V)/dunajec_bf.v VIEW_SDC=$(V)/dunajec_bf_shift.sdc \
+	  VIEW_MODELS="$(V)/dunajec_bf_shift_slow.lib $(BAD)/dunajec_bf_shift_fast.lib" $(CHECK_TIMING),\
+	  'FAIL views: .* port scan_en has no pin')
 	$(call expect_fail,files,$(CHECK_FILES) --only files $(BAD)/files,'FAIL views: dunajec_bf_narrow.sdc does not begin')
 	$(call expect_fail,spef,$(CHECK_FILES) --only spef $(BAD)/files,'FAIL views: slow SPEF capacitance')
 	$(call expect_fail,gds,$(CHECK_FILES) --only gds $(BAD)/files,'FAIL views: GDS top cells')
@@ -361,6 +372,22 @@ clock-insertion-bad: $(B)/detail_place.odb scripts/clock_insertion.tcl
 	elif grep FAIL $(B)/clock_insertion_bad.log; then echo "clock_insertion failed on the design without a tree, as it should"; \
 	else tail $(B)/clock_insertion_bad.log; echo "clock_insertion stopped without a finding"; exit 1; fi
 
+# CAPTURE PATHS
+# The capture mode's paths by class (between trees by the crossing they
+# belong to, the SRAMs, scan_en, the ports, the rest) at the slow and the
+# fast corner, with the views' SPEF of each. The trees come from a W session.
+.PHONY: capture-paths
+CAPTURE_DIR := $(B)/capture_paths
+
+capture-paths: $(B)/final.odb $(V)/dunajec_bf_slow.spef $(V)/dunajec_bf_fast.spef scripts/capture_paths.tcl
+	@mkdir -p $(CAPTURE_DIR)
+	TREES_OUT=$(CAPTURE_DIR)/trees.txt FLOW_DIR=$(CAPTURE_DIR) STAGE=report INPUT=$(B)/final.odb \
+	  $(PNR_RUN) scripts/capture_paths.tcl > $(CAPTURE_DIR)/trees.log 2>&1 || { tail $(CAPTURE_DIR)/trees.log; exit 1; }
+	TREES_IN=$(CAPTURE_DIR)/trees.txt SPEF_SLOW=$(V)/dunajec_bf_slow.spef SPEF_FAST=$(V)/dunajec_bf_fast.spef \
+	  REPORT=$(CAPTURE_DIR)/classes.txt FLOW_DIR=$(CAPTURE_DIR) STAGE=report INPUT=$(B)/final.odb $(BOTH_CORNERS) \
+	  $(PNR_RUN) scripts/capture_paths.tcl > $(CAPTURE_DIR)/classes.log 2>&1 || { tail $(CAPTURE_DIR)/classes.log; exit 1; }
+	@if grep -E $(PNR_FATAL) $(CAPTURE_DIR)/classes.log; then echo "capture-paths: a name matched nothing"; exit 1; fi
+
 # CLOCK TABLE
 # Insertion and skew of every clock in every mode at each corner, for the
 # chip's clock balancing. CLOCK_SPEF_slow, _typ and _fast name each corner's
@@ -416,7 +443,7 @@ clock-table-bad: $(CLOCK_DB) scripts/clock_insertion.tcl scripts/clock_table.py
 # Unconstrained endpoints, router markers, opens and negative slack that
 # signoff/pending does not list; the stages themselves stop on a constraint
 # that matches nothing, an illegal macro or an unconnected supply.
-MODES := wide narrow shift
+MODES := wide narrow shift capture
 
 routed-checks: $(foreach mode,$(MODES),$(B)/routed_$(mode).txt) scripts/check_routed.py
 	python3 scripts/check_routed.py $(B) $(MODES)

@@ -13,13 +13,16 @@ arguments = parser.parse_args()
 views = arguments.views
 failures = []
 
-MODES = ["wide", "narrow", "shift"]
+MODES = ["wide", "narrow", "shift", "capture"]
 MODEL_MODES = ["wide", "narrow"]
+TEST_MODES = ["shift", "capture"]
 CORNERS = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
+TEST_CORNERS = ["slow", "fast"]
 VIEWS = (["dunajec_bf.gds", "dunajec_bf.lef", "dunajec_bf.v", "dunajec_bf_pg.v", "pin_order.csv"]
          + [f"dunajec_bf_{corner}.spef" for corner in CORNERS]
          + [f"dunajec_bf_{mode}.sdc" for mode in MODES]
-         + [f"dunajec_bf_{mode}_{corner}.lib" for mode in MODEL_MODES for corner in CORNERS])
+         + [f"dunajec_bf_{mode}_{corner}.lib" for mode in MODEL_MODES for corner in CORNERS]
+         + [f"dunajec_bf_{mode}_{corner}.lib" for mode in TEST_MODES for corner in TEST_CORNERS])
 
 
 def abstract():

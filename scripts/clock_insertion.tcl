@@ -93,6 +93,7 @@ set limits {
   wide   {core_w {3.0 0.6} sample {2.7 0.5} fabric {2.7 0.5}}
   narrow {core_n {3.0 0.6} sample {2.7 0.5} fabric {2.7 0.5}}
   shift  {scan {}}
+  capture {scan {}}
 }
 if {[info exists ::env(LIMITS)]} {
   set limits $::env(LIMITS)

@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
-CLOCKS = {"wide": ["core_w", "sample", "fabric"], "narrow": ["core_n", "sample", "fabric"], "shift": ["scan"]}
+CLOCKS = {"wide": ["core_w", "sample", "fabric"], "narrow": ["core_n", "sample", "fabric"], "shift": ["scan"], "capture": ["scan"]}
 PORT_CLOCKS = {"sample", "fabric"}
 
 ROW = re.compile(r"^(\w+)\s+(\w+)\s+(\w+)\s+(\d+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+(\S+)\s+(pass|FAIL|info)$")
