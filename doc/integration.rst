@@ -4,14 +4,14 @@ Integration notes
 Dunajec-BF is one flat hard block, ``dunajec_bf``, in IHP SG13G2: a die of 2600.64 x
 2177.28 um with its core 30.24 um inside each edge and 13 SRAM macros within. It was
 closed at 163.68 MHz at the slow corner (1.08 V, 125 C) in the modes ``wide``,
-``narrow`` and ``shift``, and signed off at the slow, typical and fast corners. These
+``narrow``, ``shift`` and ``capture``, and signed off at the slow, typical and fast corners. These
 notes give what the chip around it needs for its floorplan, timing and test. The ports
 and registers are in the interface specification, and the function in the
 specification.
 
-Figures come from the routed database of run route_8, the signed-off run of release
-1.2, unless a
-table names another run.
+Figures come from the routed database of run route_9, the signed-off run of release
+1.3, unless a table names another run. Its final DEF is run route_8's byte for byte,
+so the tables that name run route_8 hold for it unchanged.
 
 Views
 -----
@@ -37,8 +37,10 @@ pin order                       ``pin_order.csv``                  ``views``
 damaged copies for the checks   ``bad/``                           ``views-bad``
 ==============================  =================================  ==============
 
-MODE is ``wide``, ``narrow`` or ``shift`` for the SDC and ``wide`` or ``narrow``
-for the Liberty models, and CORNER is ``slow``, ``typ`` or ``fast``. Every view
+MODE is ``wide``, ``narrow``, ``shift`` or ``capture``, and CORNER is ``slow``,
+``typ`` or ``fast`` for the Liberty models of ``wide`` and ``narrow`` and ``slow`` or
+``fast`` for those of ``shift`` and ``capture``, with which the chip times its test
+paths into and out of the block. Every view
 but the GDS begins with a comment that names the script that wrote it. The
 netlists leave out the fill cells, which hold no devices.
 
@@ -107,11 +109,12 @@ same database (run route_8). Timed with these files and the delivered SDCs, the 
 slack lies within 3 ps of sign-off's (build/views/work/slack_MODE.txt):
 
 ==========================  ============  ===========
-slack, run route_8          these views   sign-off
+slack, run route_9          these views   sign-off
 ==========================  ============  ===========
 setup, wide, slow           +0.388 ns     +0.388 ns
 setup, narrow, slow         +1.278 ns     +1.276 ns
 setup, shift, slow          +0.588 ns     +0.589 ns
+setup, capture, slow        +15.886 ns    +15.888 ns
 hold, every mode, fast      +0.072 ns     +0.072 ns
 ==========================  ============  ===========
 
@@ -140,6 +143,11 @@ leaves out path exceptions given with ``-to`` or ``-through``. At the ports of
 the models give those outputs plain clock-to-output arcs, which the top must bound
 itself. The other such exceptions lie inside the block.
 
+The models of ``shift`` and ``capture`` hold setup and hold arcs from ``clk_scan`` to
+``scan_in`` and ``scan_en``, and to the functional inputs in ``capture``, and
+clock-to-output arcs from ``clk_scan`` to ``scan_out`` and the functional outputs.
+In ``shift`` the functional inputs are held at 0 and have no arc.
+
 Constraints
 -----------
 
@@ -150,13 +158,14 @@ sources sign-off's helper is left out. Each ``at_mean_arrival`` is written out a
 the clock and reference pin that it gave on the routed database with all three
 corners loaded, and the file ends with ``set_propagated_clock [all_clocks]``.
 
-======  ======  ==============================================================
-mode    clock   reference pin
-======  ======  ==============================================================
-wide    fabric  ``u_ahb_slave.pending_addr[1]$_DFFE_PN0P_/CLK``
-narrow  fabric  ``u_ahb_slave.pending_addr[1]$_DFFE_PN0P_/CLK``
-shift   scan    ``g_beam[6].u_code_gen.code_step[20]$_DFF_PN0_/CLK``
-======  ======  ==============================================================
+=======  ======  ===========================================================================
+mode     clock   reference pin
+=======  ======  ===========================================================================
+wide     fabric  ``u_ahb_slave.hrdata_q[16]$_DFFE_PN0P_/CLK``
+narrow   fabric  ``u_ahb_slave.hrdata_q[16]$_DFFE_PN0P_/CLK``
+shift    scan    ``g_unit[0].u_lag_corr.g_lag[10].u_cell.accumulator_q[3][9]$_DFF_PN0_/CLK``
+capture  scan    ``g_unit[0].u_lag_corr.g_lag[10].u_cell.accumulator_q[3][9]$_DFF_PN0_/CLK``
+=======  ======  ===========================================================================
 
 Sign-off times one corner a session and picks the reference pin for each corner
 alone. On run route_4's database that gave the same pin at the slow corner and another
@@ -293,7 +302,8 @@ clock-table`` (the layout tool's timer on the routed database, with the SPEF of 
 corner from the views and the 5% late derate). The sign-off mean and port skew come from
 sign-off's clocks check on the same DEF, which takes the mean without the derate. Port
 skew is the largest distance of a port register's arrival from the mean. ``sample``
-and ``fabric`` give the same figures in ``wide`` and ``narrow``.
+and ``fabric`` give the same figures in ``wide`` and ``narrow``, and ``scan`` the same
+in ``shift`` and ``capture``.
 
 ===============  =======  ========  =====  ======  =====  ===============  =========
 clock (mode)     corner   earliest  mean   latest  skew   sign-off mean    port skew
@@ -310,9 +320,9 @@ sample           fast     0.627     0.638  0.652   0.026  0.607            0.008
 fabric           slow     0.993     1.035  1.139   0.145  0.985            0.039
 fabric           typical  0.642     0.664  0.749   0.108  0.632            0.026
 fabric           fast     0.445     0.457  0.527   0.082  0.434            0.018
-scan (shift)     slow     2.055     2.164  2.485   0.429  2.060
-scan (shift)     typical  1.338     1.402  1.613   0.275  1.335
-scan (shift)     fast     0.923     0.969  1.132   0.209  0.922
+scan             slow     2.055     2.164  2.485   0.429  2.060
+scan             typical  1.338     1.402  1.613   0.275  1.335
+scan             fast     0.923     0.969  1.132   0.209  0.922
 ===============  =======  ========  =====  ======  =====  ===============  =========
 
 Every clock meets its limits at the slow corner; ``core_n`` has 86 ps to spare. Each
@@ -343,12 +353,16 @@ AHB inputs    wide,    arrive 0.0 to 4.5 ns after the edge   mean ``fabric``    
 AHB outputs   wide,    valid 4.0 ns before the next edge,    mean ``fabric``      ``ahb_hreadyout``,
               narrow   changing no earlier than the edge     arrival at the       ``ahb_hrdata``, ``ahb_hresp``,
                                                              registers            ``irq``
-resets        all      asynchronous, at most 6.0 ns to       (none)               ``rst_core_n``, ``rst_smp_n``,
-                       their synchronizers inside                                 ``rst_fab_n``
+resets        wide,    asynchronous, at most 6.0 ns to       (none)               ``rst_core_n``, ``rst_smp_n``,
+              narrow,  their synchronizers inside                                 ``rst_fab_n``
+              shift
+resets        capture  static, high                          (none)               ``rst_core_n``, ``rst_smp_n``,
+                                                                                  ``rst_fab_n``
 test mode     all      static                                (none)               ``scan_mode``
 ============  =======  ====================================  ===================  ==============================
 
-The tester timing of the scan ports is in the section "Test mode" below.
+The scan ports, and in ``capture`` the functional inputs and outputs too, take the
+tester's timing, which is in the section "Test mode" below.
 
 The chip must give the block:
 
@@ -528,61 +542,89 @@ signal                                    timing
 ``clk_scan``                              period 40 ns (25 MHz), rising edge at 0 ns
 ``scan_in[7:0]``, ``scan_en``             change between 8 ns and 12 ns after the rising
                                           edge
+functional inputs (``smp_data``,          held at 0 in shift, applied in capture between
+``smp_epoch`` and the AHB inputs)         8 ns and 12 ns after the rising edge
 ``scan_out[7:0]`` and every other output  strobed at 34 ns after the rising edge, with 1 ns
                                           of setup and 1 ns of hold
+``rst_core_n``, ``rst_smp_n``,            held high through shift and capture
+``rst_fab_n``
+``scan_mode``                             high for the whole test
 ========================================  ==================================================
 
-The chip's pads and wiring shift these figures, and the chip's test timing must bring
-them back to the block's pins.
+A capture cycle is one ``clk_scan`` period with ``scan_en`` low: the tester lowers
+``scan_en`` in the window after the last shift edge, pulses ``clk_scan`` once, and
+raises ``scan_en`` in the window after that edge. The chip's pads and wiring shift
+these figures, and the chip's test timing must bring them back to the block's pins.
 
-Sign-off's ``shift`` mode times, at every corner, the shift paths from flop to flop
-and through the lockup latches, and the scan pins against the tester's timing. The
-delays count from the mean scan arrival at the registers, which lies 0 to 3.0 ns
-after the pin's edge, so the windows above are widened by that spread (inputs 5.0 to
-12.0 ns, outputs at most 10.0 ns and at least 5.0 ns before the next edge), as the
-specification's section "Scan pin timing" derives. Sign-off passed ``shift`` at every
-corner on run route_8. Timed with the same constraints and the views' slow SPEF at the
-slow corner, the scan pins have ample slack: ``scan_in`` 24.0 ns for setup and 5.3 ns
-for hold at the chain heads, ``scan_out`` 26.9 ns and 5.6 ns, and the functional
-outputs 27.3 ns and 5.4 ns.
+Two sign-off modes time test, both at every corner. The delays count from the mean
+scan arrival at the registers, which lies 0 to 3.0 ns after the pin's edge, so the
+windows above are widened by that spread (inputs 5.0 to 12.0 ns, outputs at most
+10.0 ns and at least 5.0 ns before the next edge), as the specification's section
+"Scan pin timing" derives.
 
-What was not timed, and what pattern generation must do about it:
+* ``shift`` holds ``scan_en`` high and the functional inputs at 0. It times the shift
+  paths from flop to flop and through the lockup latches, and the scan pins.
+* ``capture`` leaves ``scan_en`` free and holds only the clock selection for test and
+  the resets. It times ``scan_en`` from its pin to the scan enable of every scan flop
+  and clock gate, so both its fall before the capture edge and its rise after it are
+  checked. Every path under ``clk_scan`` is timed in one cycle with its hold check,
+  the paths between the core, sample and fabric trees among them: the crossing
+  exceptions of the functional modes name only the functional clocks. The reads of the
+  core-clocked SRAMs are timed in one cycle too, since their two-cycle exception rests
+  on the wrappers' sequencing, which one capture pulse does not follow. The functional
+  inputs and outputs are timed in the tester's window.
 
-* ``scan_en`` is held at 1 in ``shift`` and at 0 in ``wide`` and ``narrow``, so no
-  mode times its changes. It reaches every scan flop and clock gate through a buffer
-  tree. The chip's test timing must time it against the window above.
-* The capture cycle (``scan_en`` low with ``clk_scan`` running) is no sign-off mode.
-  In capture the core, sample and fabric trees all hang on ``clk_scan``, and their
-  sinks spread over the scan clock's skew in the table above (0.429 ns at the slow
-  corner, 0.209 ns at the fast one). Paths inside one tree are timed in ``wide`` and
-  ``narrow`` at a shorter period. The paths between trees (the FIFO pointers and
-  words, the register handshake, the status and interrupt levels) are asynchronous
-  in use, bounded in delay and never checked for hold, so in capture a crossing path
-  shorter than that spread can lose hold. Since ``clk_scan`` clocks all three trees
-  at once, no pattern can capture one tree alone. Pattern generation must mask the
-  registers at the end of every path between trees: the first synchronizer stages,
-  and the registers that take the FIFO words, the handshake request and the read
-  data.
-* ``scan_mode`` is static for a whole test, and the three resets must stay high
-  through shift and capture, since with ``scan_mode`` high they reach the registers
-  directly and their timing against ``clk_scan`` was not checked.
-* ``smp_data``, ``smp_epoch`` and the AHB inputs were timed at 0 during shift and must
-  be held there. Their paths to capture registers were not timed against ``clk_scan``.
-* The SRAM macros are in no chain, and their outputs are unknown to pattern
-  generation. The wrappers tie the macros' BIST inputs low, so the chip has no access
-  to the memories' own test.
-* Sign-off's crossing search leaves out ``shift``, and its equivalence proof holds
-  ``scan_en`` and ``scan_mode`` at 0. The chains themselves were checked by the scan
-  shift simulation of the routed netlist, at zero delay.
+The layout flow's own constraints carry the scan clock through all three trees with
+``scan_en`` free, so its hold repair has covered the capture paths between registers
+and macros in every run. Run route_9 (whose layout is run route_8's, byte for byte)
+passed sign-off's ``capture`` and ``shift`` modes at every corner. By class of path
+in ``capture``, from ``make capture-paths`` with the views' slow and fast SPEF
+(runs/route_9.rst):
+
+====================================  ============  ==========  ==========
+class                                 endpoints     setup,      hold,
+                                                    slow (ns)   fast (ns)
+====================================  ============  ==========  ==========
+FIFO words, sample to core            129           +35.755     +0.310
+FIFO pointers, both ways              8             +36.987     +0.163
+register handshake, both ways         45            +36.919     +0.136
+read data, core to fabric             32            +36.392     +0.230
+overflow and interrupt levels         2             +36.994     +0.148
+SRAM reads                            352           +31.196     +1.800
+into the SRAMs                        689           +23.886     +0.159
+``scan_en`` to scan enables           32,963        +15.843     +5.195
+functional inputs                     217           +23.886     +4.959
+functional outputs                    35            +27.319     +5.138
+any other                             (the rest)    +16.151     +0.072
+====================================  ============  ==========  ==========
+
+What pattern generation must still mask, and why:
+
+* The SRAM macros are in no chain, so their contents and outputs are unknown to
+  pattern generation. The registers that a macro output reaches in one cycle capture
+  unknown values: ``rdata_q`` of the nine single-port wrappers and
+  ``u_ahb_slave.hrdata_q``, which loads the readout macros' port B data. The paths
+  into and out of the macros are timed, so only the values are masked. The wrappers
+  tie the macros' BIST inputs low, so the chip has no access to the memories' own
+  test.
+* The resets stay high, so the reset pins, the reset synchronizers' bypass and every
+  asynchronous clear are not exercised by the patterns. A pattern that pulses a reset
+  pin was not timed against ``clk_scan``.
+
+No register at the end of a path between trees needs a mask. Sign-off's crossing
+search leaves out the test modes, and its equivalence proof holds ``scan_en`` and
+``scan_mode`` at 0. The chains themselves were checked by the scan shift simulation of
+the routed netlist, at zero delay.
 
 No test patterns were generated, so the fault coverage is not known.
 
 Not checked
 -----------
 
-* The changes of ``scan_en``, which is constant in every sign-off mode. The flow's
-  constraints time it against the tester's window, but sign-off does not.
-* The capture cycle, and patterns of any kind.
+* Test patterns of any kind, and so the fault coverage. The capture cycle was timed,
+  but never simulated.
+* A change of ``scan_mode`` during test, which both test modes hold constant, and a
+  reset pulse during capture.
 * The static IR drop is the block's own, fed from all its TopMetal1 pins at once, not
   from the chip's bumps or pads. Current density was not judged.
 * Coupling from chip wires on TopMetal2, the density fill and the kit's extra DRC

@@ -214,13 +214,18 @@ item                                       timing
 =========================================  ==============================================
 ``clk_scan``                               40 ns period (25 MHz), high for 20 ns
 ``scan_in[7:0]``, ``scan_en``              change 8 to 12 ns after the rising edge
+functional inputs                          held at 0 while shifting, applied 8 to 12 ns
+                                           after the rising edge before a capture
 ``scan_out[7:0]`` and every other output   strobed 34 ns after the rising edge, with
                                            1 ns of setup and 1 ns of hold
+``rst_core_n``, ``rst_smp_n``,             held high through shift and capture
+``rst_fab_n``
 =========================================  ==============================================
 
-Each chain shifts on the rising edge of ``clk_scan``, so ``scan_out`` takes the next
-bit of each chain a few nanoseconds after every rising edge and holds it until the
-next one. The test entry sequence and the chains are described in the integration
+Each chain shifts on the rising edge of ``clk_scan`` while ``scan_en`` is high, so
+``scan_out`` takes the next bit of each chain a few nanoseconds after every rising
+edge and holds it until the next one. With ``scan_en`` low, one rising edge captures
+the function's next state in every scan flop of all three trees. The test entry sequence and the chains are described in the integration
 notes.
 
 Host sequences

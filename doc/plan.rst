@@ -7,7 +7,7 @@ steered beams, removes each beam's carrier, correlates each beam against a local
 C/A code at 32 lags, and builds delay-Doppler power maps that a host reads over
 AHB-Lite. It is one flat block, ``dunajec_bf``, in IHP SG13G2 with 13 SRAM macros,
 closed at 163.68 MHz at the slow corner (1.08 V, 125 C) in the modes ``wide``,
-``narrow`` and ``shift``.
+``narrow``, ``shift`` and ``capture``.
 
 This note is the specification. The ports, registers and the outcome of every
 request that can meet another are in the Dunajec-BF interface specification.
@@ -630,7 +630,17 @@ Like the AHB budgets, the scan delays in the constraints count from the mean clo
 arrival at the registers, not from the pin. That arrival lies between 0 and 3.0 ns
 after the pin's edge, so each window is widened by this spread to hold at every
 corner: inputs from 5.0 to 12.0 ns, outputs with a maximum delay of 10.0 ns (7.0 plus
-3.0) and a minimum of 5.0 ns. The flow's constraints and the ``shift`` mode both carry
-these figures (constraints/scan_ports.sdc), and sign-off holds ``shift`` to them as port
-budgets. The functional outputs are strobed with ``scan_out`` in ``shift``, since the
-tester reads every pin at the same time.
+3.0) and a minimum of 5.0 ns. The flow's constraints and the ``shift`` and ``capture``
+modes carry these figures (constraints/scan_ports.sdc), and sign-off holds both modes
+to them as port budgets. The functional outputs are strobed with ``scan_out``, since
+the tester reads every pin at the same time, and in ``capture`` the functional inputs
+change in the window of ``scan_in``.
+
+The capture cycle has a mode of its own, ``capture``. It leaves ``scan_en`` free, so its
+fall before the capture edge and its rise after it are timed at every scan flop and
+clock gate. With ``clk_scan`` on all three trees, the paths between them are
+synchronous in test, so ``capture`` times them in one cycle with their hold check and
+the crossing exceptions of the functional modes name only the functional clocks. The
+two-cycle SRAM reads rest on the wrappers' sequencing, which a capture pulse after a
+shift does not follow, so their exceptions are bound to the core clocks and
+``capture`` times those reads in one cycle. The resets stay high in test.

@@ -14,3 +14,6 @@ trial_8a3,clock tree trial routed and extracted: no copies with power recovery (
 trial_8a4,clock tree trial routed and extracted: copies 4 in 50 um on the core tree with power recovery (core_n 2.893 ns; W 232.3 mW; clock 61.2 mW),,,,,0,,uncommitted
 trial_8a6,clock tree trial routed and extracted: copies 4 in 70 um on the core tree with power recovery (core_n 2.968 ns),,,,,0,,uncommitted
 route_8,detailed route and sign-off,0.388,0.000,0.072,18,0,3703924,925924f
+capture_8,route_8's database timed by sign-off in the new capture mode and the other three (slack passed in all four; capture setup +15.888 slow; exceptions failed on the first SRAM exception form),0.388,0.000,0.072,,,3703924,uncommitted
+trial_9a,flow with capture's port windows in the flow constraints: synthesis gave another netlist (core_n 3.026 ns over its limit),0.384,,0.072,,,,uncommitted
+route_9,detailed route and sign-off in four modes (final DEF route_8's byte for byte),0.388,0.000,0.072,18,0,3703924,ec42630

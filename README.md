@@ -6,11 +6,13 @@ per-element digital weights and a calibration table, removes each beam's carrier
 correlates each beam against a local L5 or C/A code at 32 lags, and accumulates
 delay-Doppler power maps that a host reads over AHB-Lite. It is one flat block,
 `dunajec_bf`, in IHP SG13G2 with 13 SRAM macros, timed at 163.68 MHz at the slow
-corner (1.08 V, 125 C) in the modes `wide` (L5), `narrow` (C/A) and `shift` (scan).
+corner (1.08 V, 125 C) in the modes `wide` (L5), `narrow` (C/A), and `shift` and
+`capture` (scan test).
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed database of run route_8 (runs/route_8.rst): Metal4 and
+The picture is the routed database of run route_9 (runs/route_9.rst), which is run
+route_8's byte for byte: Metal4 and
 Metal5 over the cells, with the dump store and map accumulation macros along the
 south-east edge, the readout macros in the north-east and the beam model macro in the
 north-west. doc/placed.png is its placement as a map of cell density, and
@@ -19,14 +21,15 @@ unit").
 
 ## Targets and results
 
-Figures are from run route_8 (runs/route_8.rst), release 1.2: `make signoff` from a
-clean clone of commit 925924f, which built the layout, ran the whole sign-off on its
-DEF and GDS and then the project's own checks on the same database. Timing is
-sign-off's, extracted at each corner, with 5% OCV.
+Figures are from run route_9 (runs/route_9.rst), release 1.3: `make signoff` from a
+clean clone of commit ec42630, which built the layout, ran the whole sign-off on its
+DEF and GDS and then the project's own checks on the same database. Its final DEF is
+run route_8's (release 1.2) byte for byte. Timing is sign-off's, extracted at each
+corner, with 5% OCV.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner | 6.109 ns (163.68 MHz) | setup slack +0.388 (wide), +1.276 (narrow), +0.589 (shift) ns; no negative slack at any corner | sign-off slack |
+| core clock, slow corner | 6.109 ns (163.68 MHz) | setup slack +0.388 (wide), +1.276 (narrow), +0.589 (shift), +15.888 (capture) ns; no negative slack at any corner | sign-off slack |
 | hold, every corner | no violation | +0.072 ns worst (fast corner) | sign-off slack |
 | throughput | 4 core cycles a word | 4 | bench workload run |
 | lag updates a word | 256 | 256 | bench workload run |
@@ -37,7 +40,8 @@ sign-off's, extracted at each corner, with 5% OCV.
 | clock uncertainty, setup / hold | core_w 0.183 / 0.05, core_n 0.367 / 0.05, sample 0.733 (W) and 1.466 (N) / 0.05, fabric 0.3 / 0.05, scan 1.2 / 0.05 ns | as specified in every mode | sign-off sdc |
 | sample bus budget | data changes 2 to 11 ns (W), 2 to 22 ns (N) after `clk_smp` at the pin | as specified, met at every corner | sign-off sdc and slack |
 | AHB-Lite and irq budget | 4.5 ns in, 4.0 ns out, against the mean fabric arrival | as specified, met; port registers within 0.039 ns of the mean | sign-off sdc, slack and clocks |
-| scan pins | tester drives 8 to 12 ns after the `clk_scan` edge, strobes at 34 ns | met in `shift` at every corner, with the windows widened by the tree's spread | sign-off sdc and slack |
+| scan pins | tester drives 8 to 12 ns after the `clk_scan` edge, strobes at 34 ns | met in `shift` and `capture` at every corner, with the windows widened by the tree's spread | sign-off sdc and slack |
+| capture cycle (`capture`) | 40 ns, setup uncertainty 1.2 ns, hold 0.05 ns; `scan_en` and the functional ports in the tester's window; paths between trees and SRAM reads in one cycle | met at every corner: setup +15.888 ns (slow), hold +0.072 ns (fast); no class of path misses, worst between trees +0.136 ns hold (fast) | sign-off slack, `make capture-paths` |
 | pin sides | sample bus west, AHB-Lite and irq north, scan south, clocks and resets at the south-west corner | 131 pins west, 98 north, 21 south, none east; clock pins 73 to 94 um from the corner | `make check-floorplan`, views/pin_order.csv |
 | routing layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal wire above Metal5, no supply above TopMetal1, supply pins on TopMetal1 | sign-off routing and grid |
 | outline | fixed at RTL freeze, die at most 5,663,000 um2 | 2600.64 x 2177.28 um, 5,662,321 um2 (core 2540.16 x 2116.80 um) | sign-off goals |
@@ -51,6 +55,40 @@ sign-off's, extracted at each corner, with 5% OCV.
 | coverage | 90% of lines and branches | 99.5% / 99.0% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30 (90%), control 100%; the three survivors fail unit tests | sign-off mutants, `make mutant-answers` |
 | power | N halves clock power (N's at most 0.52 of W's over the windows) | W workload 224.8 mW (clock 53.9 mW), 237.7 mW over its run state (clock 54.5 mW); N from the switch 117.1 mW (clock 27.5 mW, 0.505 of W's); whole N case 118.3 mW (clock 29.5 mW) | sign-off power, `make power-narrow`, `make power-wide-window`, `make power-narrow-window` (runs/power_narrow.rst) |
+
+## Release 1.3
+
+Release 1.3 is commit ec42630 (run route_9, runs/route_9.rst). It times the capture
+cycle of scan test as a fourth sign-off mode, `capture`: `scan_mode` high, `clk_scan`
+on all three trees and `scan_en` free, so that its changes are timed at every scan flop
+and clock gate. Every path under `clk_scan` is timed in one cycle with its hold check,
+the paths between the core, sample and fabric trees and the SRAM reads among them, and
+the functional ports take the tester's window. Changes from release 1.2:
+
+- constraints/capture.sdc, and the mode with its port budgets in the sign-off
+  configuration; the locked limits bind the scan clock in `capture`.
+- The SRAM reads' two-cycle exceptions are bound to the core clocks and apply only in
+  the functional constraints (`wide`, `narrow` and the flow's), since one capture pulse
+  does not follow the wrappers' sequencing.
+- `make views` writes the SDC of `capture` and Liberty models of `shift` and `capture`
+  at the slow and fast corners, each read back, with two more damaged copies in
+  `views-bad`. `make capture-paths` reports the capture paths by class, and the routed
+  checks and the clock table take `capture`.
+
+Timed on run route_8's database before any flow change, `capture` had no miss: the
+flow's constraints have carried the scan clock through all three trees with
+`scan_en` free since the first run, and the crossing exceptions name the functional
+clocks alone, so the flow's hold repair had covered those paths all along. The layout
+is therefore unchanged: run route_9's final DEF is run route_8's byte for byte, and
+every figure of release 1.2 holds. The integration notes no longer ask pattern
+generation to mask the registers at the end of paths between trees.
+
+`make signoff SIGNOFF_FLAGS="--record -j 8"` from a clean clone of commit ec42630, with
+build/ empty, rebuilt the layout and ended **SIGNOFF PASS** in the four modes (30
+checks passed, none failed; frozen, levels, faults and record not applicable); the
+project's own checks then passed 13 of 13 with none missed, and every damaged view
+failed its read-back (44 minutes in all). A clean clone of release 1.2's commit
+925924f, built with `make final`, still gave run route_8's final DEF byte for byte.
 
 ## Release 1.2
 
@@ -96,7 +134,8 @@ and CI's package step.
 `make views` builds the hand-off views into build/views/ and reads each one back: the
 GDS, the LEF abstract, the routed netlist with and without supply pins, SPEF at the
 slow, typical and fast corners, Liberty timing models of `wide` and `narrow` at each
-corner, a standalone SDC for each mode, and the pin order. The abstract and the pin
+corner and of `shift` and `capture` at the slow and fast corners, a standalone SDC for
+each of the four modes, and the pin order. The abstract and the pin
 order are also committed (views/), and sign-off holds them to the build. The
 integration notes (doc/integration.rst) describe each view and what the chip must
 provide.
@@ -121,6 +160,9 @@ Closed:
   read-back.
 - Clock insertion and skew of every clock within their limits at the slow corner
   (`make clock-insertion`); signoff/pending is empty.
+- The capture cycle of scan test, timed by sign-off in its own mode at every corner
+  with `scan_en` free, the paths between trees and the SRAM reads in one cycle and the
+  functional ports in the tester's window (release 1.3).
 - Clock power: release 1.2 brings the W workload's clock power from 88.6 to 53.9 mW
   (total 260.7 to 224.8 mW) with `core_n` at 2.914 ns, under the 2.95 ns aimed at.
 - N halves clock power over the windows that the specification's statement is judged
@@ -151,8 +193,11 @@ Open, or not checked:
 - The project's own equivalence proof (`make ci`) folds the clock gate copies into
   their gates before the checker runs, once each copy's inputs are traced to its
   gate's; sign-off's equiv check compares the copies as they stand.
-- The changes of `scan_en` and the capture cycle of scan test are timed in no
-  sign-off mode, and no test patterns were generated (doc/integration.rst).
+- No test patterns were generated, so the capture cycle is timed but was never
+  simulated, and the fault coverage is not known. Pattern generation must mask the
+  registers that load SRAM outputs (the macros are in no chain) and keep the resets
+  high, which `capture` holds (doc/integration.rst). The Liberty models of `shift` and
+  `capture` are written at the slow and fast corners only.
 - Over the whole runs, clock power in N is 0.55 of W's, since the narrow case runs its
   first 27 us at the W rate before the host selects N; the windows leave that out. The
   power figures come from zero-delay activity at the typical corner, one seed each
@@ -200,7 +245,8 @@ runs sign-off's release bars on the same database. Other targets: `synth`,
 `clock-insertion`, `clock-table`, `scan-shift`, `reset-xcheck`, `mode-switch`,
 `memory-scramble`, `mutant-answers`, `picture`, `layout-picture`, `unit-picture`,
 `power-wide`, `power-narrow`, `power-wide-window`, `power-narrow-window`,
-`power-compare`, `clock-power-split`, `core-clock-count` and `gate-table`. Stages rerun when the content of their inputs changes.
+`power-compare`, `clock-power-split`, `core-clock-count`, `gate-table` and
+`capture-paths`. Stages rerun when the content of their inputs changes.
 
 The project needs the machine's `signoff` command, which is its sign-off; only SIGNOFF
 PASS is signed off. The synthesis, place-and-route, simulation and equivalence tools,
