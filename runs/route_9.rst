@@ -190,6 +190,57 @@ excepted endpoints from 55,522 to 54,882 and the timed endpoints from 269,433 to
 365,957, with the fourth mode and the SRAM exceptions bound to the core clocks;
 every other figure is unchanged.
 
+Release run
+-----------
+
+``make release`` (``signoff run signoff/dunajec_bf.toml --release``) ran on the same
+database from a clean clone of commit fa6da39, which adds this record, the renewed
+runs/signoff.csv and the documents to commit ec42630, with the build folder of the run
+above. It built nothing again and compared the figures with the renewed
+runs/signoff.csv. It took 40 minutes, beside a CI run::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      2 of 2 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 15 s
+    PASS  structure    7 of 7 items passed, 55 s
+    PASS  bench        18 of 18 items passed, 206 s
+    PASS  equiv        6 of 6 items passed, 207 s
+    PASS  placement    3 of 3 items passed, 214 s
+    PASS  antenna      1 of 1 items passed, 238 s
+    PASS  grid         7 of 7 items passed, 239 s
+    PASS  crossings    15 of 15 items passed, 333 s
+    PASS  coverage     3 of 3 items passed, 1067 s
+    PASS  lvs          12 of 12 items passed, 1133 s
+    PASS  parasitics   3 of 3 items passed, 1330 s
+    PASS  electrical   37 of 37 items passed, 1331 s
+    PASS  corners      18 of 18 items passed, 1334 s
+    PASS  slack        75 of 75 items passed, 1335 s
+    PASS  power        5 of 5 items passed, 1437 s
+    PASS  drc          3 of 3 items passed, 1638 s
+    PASS  ir           2 of 2 items passed, 1681 s
+    PASS  macros       15 of 15 items passed, 1937 s
+    PASS  rtl          7 of 7 items passed, 2082 s
+    PASS  constrained  33 of 33 items passed, 2096 s
+    PASS  clocks       26 of 26 items passed, 2096 s
+    PASS  exceptions   3 of 3 items passed, 2097 s
+    PASS  sdc          45 of 45 items passed, 2097 s
+    PASS  gatesim      24 of 24 items passed, 2167 s
+    PASS  routing      6 of 6 items passed, 2187 s
+    PASS  mutants      2 of 2 items passed, 2346 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dunajec_bf: 31 passed; not applicable: frozen, levels, faults
+
+The CI run beside it, ``.ci/run`` on another clean clone of commit fa6da39 with an
+empty HOME and only the system's PATH, passed 22 checks with none failed and no
+listed miss in 22 minutes, and its flow rebuilt run route_8's final DEF byte for byte.
+A clean clone of release 1.2's commit 925924f, built with ``make final``, also rebuilt
+run route_8's final DEF byte for byte.
+
 Before and after
 ----------------
 

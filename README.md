@@ -87,8 +87,11 @@ generation to mask the registers at the end of paths between trees.
 build/ empty, rebuilt the layout and ended **SIGNOFF PASS** in the four modes (30
 checks passed, none failed; frozen, levels, faults and record not applicable); the
 project's own checks then passed 13 of 13 with none missed, and every damaged view
-failed its read-back (44 minutes in all). A clean clone of release 1.2's commit
-925924f, built with `make final`, still gave run route_8's final DEF byte for byte.
+failed its read-back (44 minutes in all). `make release` (sign-off with `--release`)
+on the same database, from a clean clone of commit fa6da39 (records and documents on
+top of ec42630), then ended **SIGNOFF PASS** too, with 31 checks passed, the record
+check among them, and nothing open. A clean clone of release 1.2's commit 925924f,
+built with `make final`, still gave run route_8's final DEF byte for byte.
 
 ## Release 1.2
 
@@ -231,8 +234,8 @@ the project's own checks of the routed design (floorplan and scan targets, clock
 insertion, scan shift, four-state reset runs of the RTL and the routed netlist, and the
 mode-switch simulation), each with its bad input where it has one. A check whose miss
 stands in signoff/pending is printed as MISS and counts as neither passed nor failed.
-It prints `N passed, N failed` last. A clean clone of commit 161505c passed `.ci/run`
-in 29 minutes here, with an empty HOME and only the system's PATH (22 passed, 0 failed,
+It prints `N passed, N failed` last. A clean clone of commit fa6da39 passed `.ci/run`
+in 22 minutes here, with an empty HOME and only the system's PATH (22 passed, 0 failed,
 no listed miss), and its flow rebuilt the final DEF of run route_8 byte for byte. Where
 the system's Python refuses pip, `.ci/run` takes numpy and pytest from apt; the
 presence of the installed tools is checked by tools/present.sh.
