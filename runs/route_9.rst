@@ -89,7 +89,11 @@ What changed
 - Views: the standalone SDC of ``capture``, Liberty models of ``shift`` and
   ``capture`` at the slow and fast corners, each read back; ``views-bad`` adds a
   capture SDC with ``scan_en`` renamed and a shift model without the ``scan_en`` pin.
-- ``make capture-paths``; ``routed-checks`` and ``clock-table`` take ``capture``.
+- ``make capture-paths``; ``routed-checks`` and ``clock-table`` take ``capture``. The
+  report's script was seen to stop on two bad inputs, a tree list without the fabric
+  tree (``FAIL trees: ... lists no fabric register``) and a slow SPEF that does not
+  exist (``FAIL parasitics: no file ...``). It counts misses but fails on none, since
+  sign-off's slack check judges them.
 
 Trial 9a: capture's port windows in the flow's constraints
 ----------------------------------------------------------
