@@ -53,7 +53,8 @@ the sign-off configuration names it::
     functional outputs                             35      +27.319      +5.138
     any other (worst 20,000 endpoints)         19,968      +16.151      +0.072
 
-No path runs from the sample tree to the fabric tree or back. The worst hold slack of
+The 32,963 endpoints of ``scan_en`` are the scan enables of the 29,877 scan flops and
+the 3,086 clock gates. No path runs from the sample tree to the fabric tree or back. The worst hold slack of
 the mode, +0.072 ns at the fast corner, is in the sample reset synchronizer, the same
 path as in every other mode.
 
@@ -254,31 +255,34 @@ sign-off's power check at the typical corner over the whole run, and over the wi
 of ``make power-wide-window`` and ``make power-narrow-window`` with clock power from
 ``make clock-power-split``.
 
-====================================  =============  =============
-figure                                run route_8    run route_9
-====================================  =============  =============
-cells placed and routed               123,621        123,621
-hold buffers the flow inserted        992            992
-utilization, routed (%)               68.9           68.9
-core_w / core_n insertion (ns)        2.360 / 2.914  2.360 / 2.914
-sample / fabric insertion (ns)        1.494 / 1.139  1.494 / 1.139
-core / sample / fabric skew (ns)      0.201 / 0.047  0.201 / 0.047
-                                      / 0.145        / 0.145
-scan insertion and skew (ns)          2.485 / 0.429  2.485 / 0.429
-setup slack, slow, wide (ns)          +0.388         +0.388
-setup slack, slow, narrow (ns)        +1.276         +1.276
-setup slack, slow, shift (ns)         +0.589         +0.589
-setup slack, slow, capture (ns)       (no mode)      +15.888
-hold slack, fast, every mode (ns)     +0.072         +0.072
-hold slack, fast, capture (ns)        (no mode)      +0.072
-W, whole run: total / clock (mW)      224.8 / 53.9   224.8 / 53.9
-W, run state: total / clock (mW)      237.7 / 54.5   237.7 / 54.5
-N, from the switch: total / clock     117.1 / 27.5   117.1 / 27.5
-N over W clock, windows               0.505          0.505
-====================================  =============  =============
+===================================  ===========================  ===========================
+figure                               run route_8                  run route_9
+===================================  ===========================  ===========================
+cells placed and routed              123,621                      123,621
+hold buffers the flow inserted       992                          992
+utilization, routed (%)              68.9                         68.9
+core_w / core_n insertion (ns)       2.360 / 2.914                2.360 / 2.914
+core skew (ns)                       0.201                        0.201
+sample insertion / skew (ns)         1.494 / 0.047                1.494 / 0.047
+fabric insertion / skew (ns)         1.139 / 0.145                1.139 / 0.145
+scan insertion / skew (ns)           2.485 / 0.429                2.485 / 0.429
+wide, setup slow / typ / fast        +0.388 / +2.467 / +2.644     +0.388 / +2.467 / +2.644
+narrow, setup slow / typ / fast      +1.276 / +2.528 / +2.644     +1.276 / +2.528 / +2.644
+shift, setup slow / typ / fast       +0.589 / +2.615 / +3.704     +0.589 / +2.615 / +3.704
+capture, setup slow / typ / fast     +15.888 / +17.220 / +17.829  +15.888 / +17.220 / +17.829
+hold, every mode, slow / typ / fast  +0.238 / +0.133 / +0.072     +0.238 / +0.133 / +0.072
+W, whole run: total / clock (mW)     224.8 / 53.9                 224.8 / 53.9
+W, run state: total / clock (mW)     237.7 / 54.5                 237.7 / 54.5
+N, whole run: total / clock (mW)     118.3 / 29.5                 N_WHOLE
+N, from the switch: total / clock    117.1 / 27.5                 117.1 / 27.5
+N over W clock, windows              0.505                        0.505
+===================================  ===========================  ===========================
 
-The ``capture`` figures of run route_8 are those of the measurement above, on the same
-layout. Targets of this run and where they stand:
+Slack in ns, sign-off's; the hold slack is the same in every mode, at each corner, as
+its worst path is the sample reset synchronizer in all four. The ``capture`` figures
+of run route_8 are those of the measurement above, on the same layout.
+
+Targets of this run and where they stand:
 
 - Setup and hold met in ``wide``, ``narrow``, ``shift`` and ``capture`` at every corner:
   sign-off's slack check above.
