@@ -273,7 +273,7 @@ capture, setup slow / typ / fast     +15.888 / +17.220 / +17.829  +15.888 / +17.
 hold, every mode, slow / typ / fast  +0.238 / +0.133 / +0.072     +0.238 / +0.133 / +0.072
 W, whole run: total / clock (mW)     224.8 / 53.9                 224.8 / 53.9
 W, run state: total / clock (mW)     237.7 / 54.5                 237.7 / 54.5
-N, whole run: total / clock (mW)     118.3 / 29.5                 N_WHOLE
+N, whole run: total / clock (mW)     118.3 / 29.5                 118.3 / 29.5
 N, from the switch: total / clock    117.1 / 27.5                 117.1 / 27.5
 N over W clock, windows              0.505                        0.505
 ===================================  ===========================  ===========================
