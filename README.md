@@ -81,7 +81,11 @@ flow's constraints have carried the scan clock through all three trees with
 clocks alone, so the flow's hold repair had covered those paths all along. The layout
 is therefore unchanged: run route_9's final DEF is run route_8's byte for byte, and
 every figure of release 1.2 holds. The integration notes no longer ask pattern
-generation to mask the registers at the end of paths between trees.
+generation to mask the registers at the end of paths between trees. Adding capture's
+port windows to the flow's constraints as well (trial 9a) gave synthesis another
+netlist and put `core_n` at 3.026 ns, so the flow leaves them to capture.sdc, where
+they keep at least 4.9 ns of hold slack. The commits after ec42630 change only
+records, documents and tools/README.rst.
 
 `make signoff SIGNOFF_FLAGS="--record -j 8"` from a clean clone of commit ec42630, with
 build/ empty, rebuilt the layout and ended **SIGNOFF PASS** in the four modes (30
