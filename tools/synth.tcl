@@ -35,6 +35,10 @@ link_design
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# a robustness build's further constraints for synthesis alone
+if {[info exists ::env(SYNTH_SDC_EXTRA)] && $::env(SYNTH_SDC_EXTRA) ne ""} {
+  read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC_EXTRA)
+}
 
 synthesize -effort high -stages $out/synth_stages
 
