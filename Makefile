@@ -49,14 +49,24 @@ define stamp
 endef
 
 # SYNTHESIS
-$(B)/synth.stamp: $(DESIGN) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) FORCE
-	$(call stamp,$(DESIGN) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT),BEAMS=$(BEAMS) $(SYNTH_DONT_USE))
+# The release builds synthesize with the flow's constraints. The clock tree's
+# robustness builds give the same layout flow another netlist:
+# SYNTH_SDC_EXTRA names further constraints for synthesis alone, and SPARE_CELLS adds that many
+# spare flops on the core clock and spare gates to the netlist
+# (scripts/spare_cells.py), as an ECO's preparation does.
+SYNTH_SDC_EXTRA ?=
+SPARE_CELLS     ?= 0
+SYNTH_VARIANT    = $(SYNTH_SDC_EXTRA) $(if $(filter-out 0,$(SPARE_CELLS)),scripts/spare_cells.py)
+
+$(B)/synth.stamp: $(DESIGN) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_VARIANT) FORCE
+	$(call stamp,$(DESIGN) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_VARIANT),BEAMS=$(BEAMS) $(SYNTH_DONT_USE)$(if $(filter-out 0,$(SPARE_CELLS)), spares=$(SPARE_CELLS)))
 
 $(B)/synth.v: $(B)/synth.stamp
 	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_DEFINES="" SYNTH_PARAMS="BEAMS=$(BEAMS)" \
-	SYNTH_LIBS="$(LIBERTY_FILES)" SYNTH_LEF=$(TECH_LEF) SYNTH_SDC=constraints/flow.sdc SYNTH_OUT=$(B) \
+	SYNTH_LIBS="$(LIBERTY_FILES)" SYNTH_LEF=$(TECH_LEF) SYNTH_SDC=constraints/flow.sdc SYNTH_SDC_EXTRA=$(SYNTH_SDC_EXTRA) SYNTH_OUT=$(B) \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(SYNTH_RUN) > $(B)/synth.log 2>&1 || { tail -20 $(B)/synth.log; exit 1; }
 	@if grep -E $(SYNTH_FATAL) $(B)/synth.log; then echo "synthesis: a constraint matched nothing"; rm $@; exit 1; fi
+	$(if $(filter-out 0,$(SPARE_CELLS)),python3 scripts/spare_cells.py $@ $(SPARE_CELLS) || { rm $@; exit 1; })
 
 synth: $(B)/synth.v
 
@@ -365,6 +375,37 @@ gate-table: $(B)/final.odb $(V)/dunajec_bf_slow.spef scripts/gate_table.tcl scri
 	  scripts/gate_table.tcl > $(B)/gate_table.log 2>&1 || { tail $(B)/gate_table.log; exit 1; }
 	python3 scripts/gate_table.py final=$(B)
 
+# CORE TREE BY LEVEL
+# The core tree below its taps by level and kind of sink, and the latest
+# sink's clock path with each net's routed length, in N at the slow corner.
+clock-levels: $(B)/final.odb $(V)/dunajec_bf_slow.spef scripts/clock_levels.tcl
+	FLOW_DIR=$(B) STAGE=report INPUT=$(B)/final.odb MODE=narrow SPEF=$(V)/dunajec_bf_slow.spef $(PNR_RUN) \
+	  scripts/clock_levels.tcl > $(B)/clock_levels.log 2>&1 || { tail $(B)/clock_levels.log; exit 1; }
+
+# The core clock's wires over the floorplan: the distribution above the taps
+# and the builder's trees below them.
+tree-picture: $(B)/final.odb flow/tree_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT=$(B)/final.def PICTURE=$(B)/clock_tree.png \
+	  openroad -no_init -no_splash -gui flow/tree_picture.tcl > $(B)/tree_picture.log 2>&1 \
+	  || { tail $(B)/tree_picture.log; exit 1; }
+
+# CLOCK TREE ROBUSTNESS
+# The same flow, no setting changed, on two other netlists: trial 9a's, whose
+# synthesis also read capture's port windows, and the release netlist with a
+# bank of 64 spare flops and gates. Each builds in a folder of its own up to
+# the final database and its slow SPEF, and its insertion is measured as
+# clock-insertion measures the release's.
+ROBUST_RUNS := robust_9a:SYNTH_SDC_EXTRA=constraints/variants/capture_windows.sdc robust_spares:SPARE_CELLS=64
+
+.PHONY: robustness clock-levels tree-picture
+robustness:
+	@for run in $(ROBUST_RUNS); do \
+	  name=$${run%%:*}; setting=$${run#*:}; mkdir -p build/$$name; \
+	  $(MAKE) --no-print-directory clock-insertion B=build/$$name V=build/$$name/views $$setting \
+	    > build/$$name.log 2>&1 || status=1; \
+	  grep -A1 -E '^(narrow|wide) +slow +core_' build/$$name/clock_insertion_*.txt || { tail build/$$name.log; status=1; }; \
+	done; exit $${status:-0}
+
 clock-insertion-bad: $(B)/detail_place.odb scripts/clock_insertion.tcl
 	@mkdir -p $(B)/bad; if FLOW_DIR=$(B)/bad STAGE=report INPUT=$(B)/detail_place.odb MODE=wide $(PNR_RUN) scripts/clock_insertion.tcl \
 	   > $(B)/clock_insertion_bad.log 2>&1; then \
@@ -475,6 +516,31 @@ signoff: $(B)/final.odb $(B)/final.gds views
 release: $(B)/final.odb $(B)/final.gds views
 	@mkdir -p $(S); signoff run signoff/$(TOP).toml -D flow=$(B) --release $(SIGNOFF_FLAGS) --out $(S)/release \
 	  | tee $(S)/release.txt; exit $${PIPESTATUS[0]}
+
+# DENSITY
+# The kit's density rules on the GDS as it stands, without fill: sign-off's
+# drc alone from a copy of the configuration with the density rules on, and
+# the main rules only. Each maximum-density rule must pass in the block; the
+# minimum rules are the chip's fill to meet, and the table gives each
+# layer's density for it.
+DENSITY := $(S)/density
+
+.PHONY: density density-bad
+density: $(B)/final.gds scripts/density_table.py
+	@mkdir -p $(S); sed -e 's/^extra_rules = .*/extra_rules = false\ndensity = true/' signoff/$(TOP).toml > $(S)/density.toml
+	@grep -q '^density = true' $(S)/density.toml || { echo "density: the configuration has no [decks] entry to turn on"; exit 1; }
+	$(PIN) signoff run $(S)/density.toml -D flow=$(B) -j $(THREADS) --only drc --out $(DENSITY) > $(S)/density.txt 2>&1; \
+	  tail -3 $(S)/density.txt
+	python3 scripts/density_table.py $(DENSITY)/drc | tee $(S)/density_table.txt; exit $${PIPESTATUS[0]}
+
+# A report whose Metal2 minimum rule is renamed a maximum must fail.
+density-bad: scripts/density_table.py
+	@rm -rf $(S)/density_bad && mkdir -p $(S)/density_bad && cp $(DENSITY)/drc/density.log $(S)/density_bad/
+	@sed -e 's/Min\. global Metal2 density/Max. global Metal2 density/' $(DENSITY)/drc/density.lyrdb > $(S)/density_bad/density.lyrdb
+	@if python3 scripts/density_table.py $(S)/density_bad > $(S)/density_bad.log 2>&1; then \
+	  echo "density_table passed a maximum rule with a marker"; exit 1; \
+	elif grep '^FAIL density' $(S)/density_bad.log; then echo "density_table failed on the bad report, as it should"; \
+	else cat $(S)/density_bad.log; echo "density_table stopped without a finding"; exit 1; fi
 
 # The equivalence check runs on the netlist that the checks above judged.
 ci: $(B)/placed.ok check-floorplan routed-checks

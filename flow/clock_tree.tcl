@@ -138,80 +138,173 @@ puts "clock tree: [llength $gates] clock gates, $gate_copies copies, at most $ga
 global_connect
 detailed_placement
 
-# CORE CLOCK TRUNK
-# A chain of strong buffers from the scan mux at the south-west corner to the
-# centre of the core clock's sinks, with double width and spacing on Metal4
-# and Metal5. The tree builder starts at the tap, where the trunk ends. On
-# the wide wires a buffer's own delay costs more than the wire: steps of
-# 1100 um (two buffers) gave 0.07 ns less insertion than steps of 700 um
-# (four), and a single step only 0.01 ns less again. The first buffer stands
-# beside the mux, whose NAND2 gate of drive 2 would else drive the first
-# step's wire itself (0.22 ns, and a slow edge into the next buffer); the
-# last step's wire is the tap net, driven by the last buffer.
-set sum_x 0.0
-set sum_y 0.0
-set sinks [$core_root getITerms]
-set count 0
-foreach iterm $sinks {
+# CORE CLOCK DISTRIBUTION
+# Everything above the taps is placed here, and the tree builder works only
+# below them, so that a change of the netlist moves the taps a little but
+# changes neither the number of stages above them nor their wires. Up to
+# release 1.3 the builder built the whole core tree from one tap at the end
+# of the trunk, and its depth moved with its input: 8 cells below the tap for
+# every sink in run route_8, 9 to 11 with levels of fan-out 1 and 2 for trial
+# 9a's netlist, 112 ps later (runs/route_10.rst).
+#
+# Taps: the core area is cut into a grid of $tap_columns x $tap_rows cells;
+# the core clock sinks of each cell (registers, and clock gates with their
+# copies) get a tap at their centroid, and those of a cell with fewer than
+# $tap_least sinks join the nearest tap. Distribution, an H-tree of drive 16
+# buffers: a trunk of two buffers from the scan mux at the south-west corner
+# to the hub, the centroid of the taps (two steps of about 1100 um: four
+# were slower in run route_3, and one was later in run route_6); at the
+# hub one buffer for each quadrant, which drives the wire to the quadrant's
+# node, the centroid of its taps; at each node one buffer for each tap,
+# which drives the wire to the tap, where the builder's tree begins. A
+# buffer at each tap cost one stage more, 42 ps on the latest path (trials
+# 10b and 10c). The distribution's nets have triple width and double
+# spacing on Metal4 and Metal5: at double width the wires from the trunk's
+# end and from the hub took 0.09 and 0.13 ns, at triple width 0.09 each
+# (trials 10c and 10d).
+set tap_columns 4
+set tap_rows 4
+set tap_least 200
+set distribution_master [[ord::get_db] findMaster sg13g2_buf_16]
+create_ndr -name clock_trunk -width {Metal4:Metal5 *3} -spacing {Metal4:Metal5 *2}
+
+set core_box [$block getCoreArea]
+set sinks {}
+foreach iterm [$core_root getITerms] {
   if {[$iterm isOutputSignal]} {
     set source $iterm
     continue
   }
-  lassign [location_of $iterm] x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
-  incr count
+  lappend sinks [list $iterm {*}[location_of $iterm]]
 }
-set centre_x [expr {$sum_x / $count}]
-set centre_y [expr {$sum_y / $count}]
-lassign [location_of $source] start_x start_y
 
-set trunk_step 1100.0
-set length [expr {(abs($centre_x - $start_x) + abs($centre_y - $start_y)) / $dbu}]
-set trunk_buffers [expr {max(2, int(ceil($length / $trunk_step)))}]
-puts [format "clock tree: trunk of %d buffers over %.0f um to the sink centre (%.0f, %.0f)" \
-  $trunk_buffers $length [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
-
-create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
-set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
-set tap_net [odb::dbNet_create $block core_clock_tap]
-$tap_net setSigType CLOCK
-foreach iterm $sinks {
-  if {$iterm ne $source} {
-    $iterm disconnect
-    $iterm connect $tap_net
+# the sinks of each grid cell
+set cell_sinks [dict create]
+set cell_w [expr {double([$core_box xMax] - [$core_box xMin]) / $tap_columns}]
+set cell_h [expr {double([$core_box yMax] - [$core_box yMin]) / $tap_rows}]
+foreach item $sinks {
+  lassign $item iterm x y
+  set column [expr {min($tap_columns - 1, max(0, int(($x - [$core_box xMin]) / $cell_w)))}]
+  set row [expr {min($tap_rows - 1, max(0, int(($y - [$core_box yMin]) / $cell_h)))}]
+  dict lappend cell_sinks "$column $row" $item
+}
+proc centroid {items} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $items {
+    set sum_x [expr {$sum_x + [lindex $item 1]}]
+    set sum_y [expr {$sum_y + [lindex $item 2]}]
+  }
+  list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]
+}
+# taps: cell, place and sinks; small cells join the nearest tap
+set taps [dict create]
+set small {}
+dict for {cell items} $cell_sinks {
+  if {[llength $items] >= $tap_least} {
+    dict set taps $cell [list {*}[centroid $items] $items]
+  } else {
+    lappend small $cell
   }
 }
+foreach cell $small {
+  foreach item [dict get $cell_sinks $cell] {
+    set best ""
+    set best_distance 1e18
+    dict for {tap value} $taps {
+      lassign $value x y
+      set distance [expr {abs($x - [lindex $item 1]) + abs($y - [lindex $item 2])}]
+      if {$distance < $best_distance} {
+        set best $tap
+        set best_distance $distance
+      }
+    }
+    lassign [dict get $taps $best] x y items
+    dict set taps $best [list $x $y [concat $items [list $item]]]
+  }
+}
+# quadrants around the centroid of the taps
+set tap_places [lmap {cell value} $taps {list $cell {*}[lrange $value 0 1]}]
+lassign [centroid $tap_places] hub_x hub_y
+set quadrants [dict create]
+dict for {cell value} $taps {
+  lassign $value x y
+  set quadrant [expr {($x >= $hub_x ? 1 : 0) + ($y >= $hub_y ? 2 : 0)}]
+  dict lappend quadrants $quadrant $cell
+}
+
+proc place_buffer {name x y input output} {
+  set buffer [odb::dbInst_create $::block $::distribution_master $name]
+  $buffer setLocation [expr {round($x) - [$::distribution_master getWidth] / 2}] \
+                      [expr {round($y) - [$::distribution_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  return $buffer
+}
+proc clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# sinks onto their taps' nets
+set distribution_nets {}
+set tap_nets {}
+dict for {cell value} $taps {
+  lassign $value x y items
+  set net [clock_net "core_clock_tap_[join $cell _]"]
+  foreach item $items {
+    [lindex $item 0] disconnect
+    [lindex $item 0] connect $net
+  }
+  lappend tap_nets $net
+}
+
+# trunk from the mux to the hub
+lassign [location_of $source] start_x start_y
+set length [expr {(abs($hub_x - $start_x) + abs($hub_y - $start_y)) / $dbu}]
+set trunk_buffers 2
+set hub_net [clock_net core_clock_hub]
 set from $core_root
-set trunk_nets [list $core_root]
+lappend distribution_nets $core_root
 for {set step 1} {$step <= $trunk_buffers} {incr step} {
   set share [expr {double($step - 1) / $trunk_buffers}]
-  set x [expr {round($start_x + $share * ($centre_x - $start_x))}]
-  set y [expr {round($start_y + $share * ($centre_y - $start_y))}]
-  set buffer [odb::dbInst_create $block $trunk_master core_clock_trunk_$step]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $from
-  if {$step == $trunk_buffers} {
-    set to $tap_net
-  } else {
-    set to [odb::dbNet_create $block core_clock_trunk_net_$step]
-    $to setSigType CLOCK
-    lappend trunk_nets $to
-  }
-  [$buffer findITerm X] connect $to
+  set to [expr {$step == $trunk_buffers ? $hub_net : [clock_net core_clock_trunk_net_$step]}]
+  place_buffer core_clock_trunk_$step [expr {$start_x + $share * ($hub_x - $start_x)}] \
+    [expr {$start_y + $share * ($hub_y - $start_y)}] $from $to
+  lappend distribution_nets $to
   set from $to
 }
+# hub, quadrant nodes and taps
+set tap_index 0
+dict for {quadrant cells} $quadrants {
+  set node_net [clock_net core_clock_node_$quadrant]
+  lassign [centroid [lmap cell $cells {list $cell {*}[lrange [dict get $taps $cell] 0 1]}]] node_x node_y
+  place_buffer core_clock_hub_$quadrant $hub_x $hub_y $hub_net $node_net
+  lappend distribution_nets $node_net
+  foreach cell $cells {
+    lassign [dict get $taps $cell] x y items
+    set name [join $cell _]
+    place_buffer core_clock_node_$name $node_x $node_y $node_net [$block findNet core_clock_tap_$name]
+    puts [format "clock tree: tap %s at (%.0f, %.0f) um, %d sinks, quadrant %d, node (%.0f, %.0f) um" \
+      $name [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $items] $quadrant [expr {$node_x / $dbu}] [expr {$node_y / $dbu}]]
+  }
+}
+puts [format "clock tree: trunk of %d buffers over %.0f um to the hub (%.0f, %.0f) um, %d taps in %d quadrants" \
+  $trunk_buffers $length [expr {$hub_x / $dbu}] [expr {$hub_y / $dbu}] [llength $tap_nets] [dict size $quadrants]]
 global_connect
 detailed_placement
-foreach net $trunk_nets {
+foreach net $distribution_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_dont_touch [get_cells core_clock_trunk_*]
+set_dont_touch [get_cells {core_clock_trunk_* core_clock_hub_* core_clock_node_*}]
 
 # TREES
-# The builder starts from the clock sources, keeps the trunk and balances the
-# gated branches against the rest. It leaves alone the short nets of the
+# The builder starts from the clock sources and balances the gated branches
+# against the rest. It leaves alone the distribution, whose nets it would
+# else buffer again (two more buffers between the hub and a node in trial
+# 10a), and the short nets of the
 # divider and the muxes in the corner fence: else it pads the core clock pin
 # to balance the divider and the mux enable flops against the registers,
 # which adds that padding to every core_n path.
@@ -226,7 +319,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set_cts_config -skip_nets $corner_nets
+# The distribution above the taps is built: the builder leaves its nets alone
+# too, and builds only below the taps.
+set_cts_config -skip_nets [concat $corner_nets [lmap net $distribution_nets {$net getName}]]
 
 # DIVIDER PATH
 # core_n passes the clock pin's register buffer, the divider and its buffer
@@ -278,9 +373,9 @@ foreach inst [$block getInsts] {
 # Each macro clock pin gets a buffer of its own beside it, fed from the same
 # net as the nearest leaf buffer of the ungated tree, so that the macro sees
 # the edge with the registers.
-proc ungated_leaves {root} {
+proc ungated_leaves {roots} {
   set leaves {}
-  set nets [list $root]
+  set nets $roots
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -334,7 +429,7 @@ proc loads_of {net} {
 }
 
 set max_fanout 8
-set leaves [dict create core [ungated_leaves $tap_net] fabric [ungated_leaves $fabric_root]]
+set leaves [dict create core [ungated_leaves $tap_nets] fabric [ungated_leaves [list $fabric_root]]]
 foreach pair $macro_clocks {
   lassign $pair iterm old_net
   set tree [expr {$old_net eq $fabric_root ? "fabric" : "core"}]
@@ -406,10 +501,10 @@ proc escaped {name} {
 # ungated_buffers: every buffer between the tap and the registers, macro
 # clock pins and clock gates, with the level counted from the sinks and the
 # clock pins below it
-proc ungated_buffers {root} {
+proc ungated_buffers {roots} {
   set order {}
   set below [dict create]
-  set nets [list $root]
+  set nets $roots
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -495,7 +590,7 @@ proc worst_slew {pins} {
   return $worst
 }
 
-set buffers [ungated_buffers $tap_net]
+set buffers [ungated_buffers $tap_nets]
 set recovery_bound [latest_arrival [concat {*}[lmap row $buffers {lindex $row 2}]]]
 set masters_before [dict create]
 set rows {}

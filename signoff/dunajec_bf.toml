@@ -152,7 +152,7 @@ from = ["rst_core_n", "rst_smp_n", "rst_fab_n"]
 reason = "each reset pin asserts at once and releases through two-flop synchronizers in every domain that it resets"
 
 [decks]
-extra_rules = false
+extra_rules = true
 
 # HAND-OFF VIEWS
 # The committed abstract and pin order must be the ones that make views
