@@ -17,3 +17,11 @@ route_8,detailed route and sign-off,0.388,0.000,0.072,18,0,3703924,925924f
 capture_8,route_8's database timed by sign-off in the new capture mode and the other three (slack passed in all four; capture setup +15.888 slow; exceptions failed on the first SRAM exception form),0.388,0.000,0.072,,,3703924,uncommitted
 trial_9a,flow with capture's port windows in the flow constraints: synthesis gave another netlist (core_n 3.026 ns over its limit),0.384,,0.072,,,,uncommitted
 route_9,detailed route and sign-off in four modes (final DEF route_8's byte for byte),0.388,0.000,0.072,18,0,3703924,ec42630
+diag_9a,trial 9a rebuilt from its description for the diagnosis (91003 cells; core_n 3.026 ns again; 9 to 11 cells below the tap where route_8 has 8),,,,,,,uncommitted
+trial_10a,clock tree trial: 16 taps with a buffer each and a trunk of three buffers; distribution nets left to the builder (stopped at the clock tree stage: latest sink 3.025 ns at the power recovery),,,,,,,uncommitted
+trial_10b,clock tree trial routed and extracted: builder kept off the distribution nets; trunk of two buffers (core_n 2.908 ns; skew 0.300),,,,,,,uncommitted
+trial_10c,clock tree trial routed and extracted: as 10b without tap buffers (core_n 2.866 ns; skew 0.331),,,,,,,uncommitted
+trial_10d,clock tree trial routed and extracted: as 10c with the distribution at triple width (core_n 2.811 ns; skew 0.264; the release flow),,,,,,,uncommitted
+robust_9a,robustness build: release flow on trial 9a's netlist (make robustness; core_n 2.829 ns; core_w 2.277; skew 0.332),,,,,,,cdf7772
+robust_spares,robustness build: release flow with 64 spare flops and 64 spare NAND2 (make robustness; core_n 2.807 ns; core_w 2.258; skew 0.229),,,,,,,cdf7772
+route_10,detailed route and sign-off in four modes with the extra DRC rules (fixed core clock distribution; core_n 2.811 ns),0.170,0.000,0.067,30,0,2892841,cdf7772

@@ -1,17 +1,17 @@
 name,figure,value
 dunajec_bf,bench_cycles_per_word,4
 dunajec_bf,bench_lag_updates_per_word,256
-dunajec_bf,cell_area_um2,2.87246e+06
+dunajec_bf,cell_area_um2,2.89284e+06
 dunajec_bf,core_area_um2,5.37701e+06
 dunajec_bf,die_area_um2,5.66232e+06
 dunajec_bf,excepted_endpoints,54882
 dunajec_bf,exceptions,48
-dunajec_bf,hold_slack_ns,0.071823
+dunajec_bf,hold_slack_ns,0.066874
 dunajec_bf,max_delays_ns,6
 dunajec_bf,multicycles,3
 dunajec_bf,period_ns,6.109
-dunajec_bf,power_mw,224.829
-dunajec_bf,setup_slack_ns,0.387585
+dunajec_bf,power_mw,231.102
+dunajec_bf,setup_slack_ns,0.169715
 dunajec_bf,synth_cells,90867
 dunajec_bf,timed_endpoints,365957
-dunajec_bf,wire_length_um,5.96254e+06
+dunajec_bf,wire_length_um,5.98044e+06
