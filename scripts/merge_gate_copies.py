@@ -7,8 +7,11 @@ The clock tree stage gives a clock gate copies named GATE_copyN, each on the
 gate's clock, enable and test enable, and moves some of the gate's registers
 to each copy. The layout then buffers those nets apart. A copy is merged only
 if each of its inputs traces back, through buffers, delay cells and inverters,
-to the same net with the same polarity as the gate's own input; its output
-net is then replaced by the gate's and the copy is removed. Any copy that
+to the same net with the same polarity as the gate's own input, or to a net
+that timing repair cloned from it: one driven by a logic cell of the same
+function (the same cell name but for its drive strength) whose inputs each
+trace back, in the same way, to the same nets, up to four cells deep. Its
+output net is then replaced by the gate's and the copy is removed. Any copy that
 fails this, or has no gate, stops the script with a FAIL line, so that the
 equivalence check never sees a merge that it has not been shown to be sound.
 """
@@ -66,6 +69,28 @@ def main():
             inverted ^= flips
         return net, inverted
 
+    # net -> (cell function, inputs) for every cell with an X or Y output;
+    # flops and latches drive Q and are never taken as equal
+    drivers = {}
+    for cell, pins, _ in instances.values():
+        for out in ("X", "Y"):
+            if out in pins:
+                inputs = {pin: net for pin, net in pins.items() if pin not in ("X", "Y")}
+                drivers[pins[out]] = (re.sub(r"_\d+$", "", cell), inputs)
+
+    def same(one, other, depth=4):
+        (one, one_inverted), (other, other_inverted) = source_of(one), source_of(other)
+        if one_inverted != other_inverted:
+            return False
+        if one == other:
+            return True
+        if depth == 0 or one not in drivers or other not in drivers:
+            return False
+        (function, inputs), (other_function, other_inputs) = drivers[one], drivers[other]
+        if function != other_function or set(inputs) != set(other_inputs):
+            return False
+        return all(same(inputs[pin], other_inputs[pin], depth - 1) for pin in inputs)
+
     # COPIES
     renames = {}
     removed = []
@@ -79,7 +104,7 @@ def main():
         for pin in GATE_INPUTS:
             if pin not in pins or pin not in gate[1]:
                 fail(f"copy {name} or its gate lacks pin {pin}")
-            if source_of(pins[pin]) != source_of(gate[1][pin]):
+            if not same(pins[pin], gate[1][pin]):
                 fail(f"copy {name}: {pin} comes from {source_of(pins[pin])}, "
                      f"the gate's from {source_of(gate[1][pin])}")
         if "GCLK" not in pins or "GCLK" not in gate[1]:
