@@ -296,3 +296,96 @@ findings and the fixes now in the specification:
 Ambiguities that the review found (ties between a write and an event, fault
 counting, the secondary-code index past its end, ``MAP_BLOCKS`` = 1, what sets
 ``MAP_SAT``, unlisted register bits) are settled in the specification.
+
+Review of the clock distribution
+--------------------------------
+
+The clock plan of release 1.4 (specification, "Clock insertion budget") had two more
+reviews, each given only the requirements and the specification. Their findings C1 to
+C7 and D1 to D8, with the same finding from both in one row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C2, D1
+     - The budget gives only each tap's latest sink, so the earliest sink and the
+       skew between taps that do not share a local tree cannot be checked against
+       0.6 ns.
+     - high
+     - The specification gives the earliest arrival and the skew of run route_10 and
+       of both robustness builds. The builder builds the 16 local trees in one run
+       and balances them (latest sinks within 80 ps).
+     - ``make clock-insertion`` (every register and macro pin, fails over 0.6 ns),
+       ``make robustness``, ``make clock-levels`` (run route_10).
+   * - D2
+     - Paths between taps in different quadrants share only the trunk, so the fast
+       corner can miss hold where the slow one meets it.
+     - high
+     - Hold is repaired after the tree at the slow and fast corners together and
+       again in the ECO round, and the hold buffers are counted in each run record.
+     - Sign-off's slack check, hold in every mode at every corner (run route_10).
+   * - C1, D3
+     - The scan clock reaches the sample and fabric trees through their pins' test
+       muxes by a route with no budget, so chain steps and capture paths between
+       trees could miss hold.
+     - high
+     - No change to the distribution. The specification states the scan clock's
+       route into each tree, and each chain crosses trees through a lockup latch.
+     - Sign-off's slack check in ``shift`` and ``capture`` at every corner, ``make
+       scan-shift``, ``make capture-paths`` (run route_10).
+   * - C3, D4
+     - Taps, nodes and hub are centroids, so an ECO moves the distribution, which the
+       plan called fixed, and a rebuilt flow is not the path an ECO takes.
+     - medium
+     - The specification says that the places move with the sinks' centroids while
+       the stages and the shape stay, and gives how far they moved. An ECO on the
+       routed database is listed as not tried.
+     - ``make robustness`` (taps within 60 um, hub within 5 um). The ECO case is
+       open.
+   * - D5
+     - The power recovery could take the distribution's drive 16 buffers down and
+       void its budget lines.
+     - medium
+     - The distribution's buffers are kept as placed, and the recovery works on the
+       local trees alone.
+     - ``scripts/tree_counts.py`` on the routed DEF: all 22 distribution buffers
+       are of drive 16 (run route_10).
+   * - D6
+     - Macro clock pins are not among the sinks that place the taps, and their
+       arrival is not budgeted.
+     - medium
+     - The specification counts the macro pins in insertion and skew. They hang on
+       the nearest leaf of a local tree.
+     - ``make clock-insertion`` and ``make clock-levels`` (latest macro pin 2.730 ns
+       in run route_10).
+   * - C4, D7
+     - The recovery's slew bound is set at the slow corner from a ratio to the
+       typical corner that is not shown.
+     - medium
+     - None needed. Sign-off bounds the slew at register clock pins at 0.15 ns at the
+       typical corner, which the specification now names.
+     - Sign-off's clocks check (run route_10).
+   * - C5
+     - The 150 ps were said to cover derivatives, but ``BEAMS`` = 12 grows the die
+       and the taps' loads and was never built.
+     - medium
+     - The aim is stated for netlist changes at ``BEAMS`` = 8.
+     - ``BEAMS`` = 12 does not build (README, open items).
+   * - C6, D8
+     - The mode table had no ``capture`` column, and the budget no scan path.
+     - low
+     - ``capture`` added to the mode table. The scan clock's insertion stays in the
+       clock table of the integration notes.
+     - ``make clock-table``.
+   * - C7
+     - The robustness inputs and the conditions of the figures were not defined.
+     - low
+     - The specification names both netlists with the files that make them, and the
+       corner, RC and derate of the measurement.
+     - ``make robustness``.

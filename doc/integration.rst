@@ -9,9 +9,10 @@ notes give what the chip around it needs for its floorplan, timing and test. The
 and registers are in the interface specification, and the function in the
 specification.
 
-Figures come from the routed database of run route_9, the signed-off run of release
-1.3, unless a table names another run. Its final DEF is run route_8's byte for byte,
-so the tables that name run route_8 hold for it unchanged.
+Figures come from the routed database of run route_10, the signed-off run of release
+1.4, unless a table names another run. Its placement is run route_8's byte for byte
+(only the clock tree stage and the stages after it changed), so the tables of placed
+figures that name run route_8 hold for it unchanged.
 
 Views
 -----
@@ -99,23 +100,23 @@ nominal extraction, which the read-back confirms.
 ========  =======  ============  ============  ==================
 corner    factor   nets          capacitance   resistors, summed
 ========  =======  ============  ============  ==================
-slow      1.12     121,078       884.6 pF      21.83 Mohm
-typ       1.0      121,078       789.8 pF      21.83 Mohm
-fast      0.88     121,078       695.1 pF      21.83 Mohm
+slow      1.12     123,080       882.0 pF      22.06 Mohm
+typ       1.0      123,080       787.5 pF      22.06 Mohm
+fast      0.88     123,080       693.0 pF      22.06 Mohm
 ========  =======  ============  ============  ==================
 
 The capacitance of each file equals sign-off's wire capacitance at that corner on the
-same database (run route_8). Timed with these files and the delivered SDCs, the worst
-slack lies within 3 ps of sign-off's (build/views/work/slack_MODE.txt):
+same database (run route_10: 882.0, 787.5 and 693.0 pF). Timed with these files and the delivered SDCs, the worst
+slack lies within 2 ps of sign-off's (build/views/work/slack_MODE.txt):
 
 ==========================  ============  ===========
-slack, run route_9          these views   sign-off
+slack, run route_10         these views   sign-off
 ==========================  ============  ===========
-setup, wide, slow           +0.388 ns     +0.388 ns
-setup, narrow, slow         +1.278 ns     +1.276 ns
-setup, shift, slow          +0.588 ns     +0.589 ns
-setup, capture, slow        +15.886 ns    +15.888 ns
-hold, every mode, fast      +0.072 ns     +0.072 ns
+setup, wide, slow           +0.169 ns     +0.170 ns
+setup, narrow, slow         +1.451 ns     +1.449 ns
+setup, shift, slow          +0.258 ns     +0.260 ns
+setup, capture, slow        +14.355 ns    +14.355 ns
+hold, every mode, fast      +0.067 ns     +0.067 ns
 ==========================  ============  ===========
 
 The extraction that the layout flow's own reports use is another engine, and gave
@@ -161,18 +162,18 @@ corners loaded, and the file ends with ``set_propagated_clock [all_clocks]``.
 =======  ======  ===========================================================================
 mode     clock   reference pin
 =======  ======  ===========================================================================
-wide     fabric  ``u_ahb_slave.hrdata_q[16]$_DFFE_PN0P_/CLK``
-narrow   fabric  ``u_ahb_slave.hrdata_q[16]$_DFFE_PN0P_/CLK``
-shift    scan    ``g_unit[0].u_lag_corr.g_lag[10].u_cell.accumulator_q[3][9]$_DFF_PN0_/CLK``
-capture  scan    ``g_unit[0].u_lag_corr.g_lag[10].u_cell.accumulator_q[3][9]$_DFF_PN0_/CLK``
+wide     fabric  ``u_ahb_slave.pending_addr[7]$_DFFE_PN0P_/CLK``
+narrow   fabric  ``u_ahb_slave.pending_addr[7]$_DFFE_PN0P_/CLK``
+shift    scan    ``g_unit[1].u_lag_corr.g_lag[11].u_cell.accumulator_i[2][8]$_DFF_PN0_/CLK``
+capture  scan    ``g_unit[1].u_lag_corr.g_lag[11].u_cell.accumulator_i[2][8]$_DFF_PN0_/CLK``
 =======  ======  ===========================================================================
 
 Sign-off times one corner a session and picks the reference pin for each corner
 alone. On run route_4's database that gave the same pin at the slow corner and another
 fabric register at the typical and fast corners, whose arrival differed from the
 delivered pin's by 1.0 ps and 1.8 ps, so the AHB budgets of the delivered SDCs lie
-within 2 ps of the ones that the block was signed off to. On run route_8 the worst
-slack through the delivered SDCs equals sign-off's within 3 ps in every mode (table
+within 2 ps of the ones that the block was signed off to. On run route_10 the worst
+slack through the delivered SDCs equals sign-off's within 2 ps in every mode (table
 above).
 
 Pin order
@@ -297,7 +298,7 @@ clocked at that mean. The limits (3.0 ns and 0.6 ns of skew for the core clock,
 2.7 ns and 0.5 ns for the sample and fabric clocks) bind at the slow corner only, and
 the other corners are information.
 
-Run route_8, all times in ns. Earliest, mean, latest and skew come from ``make
+Run route_10, all times in ns. Earliest, mean, latest and skew come from ``make
 clock-table`` (the layout tool's timer on the routed database, with the SPEF of each
 corner from the views and the 5% late derate). The sign-off mean and port skew come from
 sign-off's clocks check on the same DEF, which takes the mean without the derate. Port
@@ -308,29 +309,31 @@ in ``shift`` and ``capture``.
 ===============  =======  ========  =====  ======  =====  ===============  =========
 clock (mode)     corner   earliest  mean   latest  skew   sign-off mean    port skew
 ===============  =======  ========  =====  ======  =====  ===============  =========
-core_w (wide)    slow     2.160     2.259  2.360   0.201  2.150
-core_w (wide)    typical  1.401     1.460  1.527   0.125  1.390
-core_w (wide)    fast     0.962     1.005  1.053   0.091  0.956
-core_n (narrow)  slow     2.713     2.813  2.914   0.201  2.677
-core_n (narrow)  typical  1.750     1.809  1.876   0.125  1.722
-core_n (narrow)  fast     1.196     1.238  1.286   0.091  1.179
-sample           slow     1.447     1.462  1.494   0.047  1.393            0.011
-sample           typical  0.922     0.935  0.955   0.033  0.891            0.013
-sample           fast     0.627     0.638  0.652   0.026  0.607            0.008
-fabric           slow     0.993     1.035  1.139   0.145  0.985            0.039
-fabric           typical  0.642     0.664  0.749   0.108  0.632            0.026
-fabric           fast     0.445     0.457  0.527   0.082  0.434            0.018
-scan             slow     2.055     2.164  2.485   0.429  2.060
-scan             typical  1.338     1.402  1.613   0.275  1.335
-scan             fast     0.923     0.969  1.132   0.209  0.922
+core_w (wide)    slow     1.996     2.172  2.260   0.264  2.067
+core_w (wide)    typical  1.352     1.467  1.522   0.171  1.396
+core_w (wide)    fast     0.974     1.058  1.094   0.119  1.007
+core_n (narrow)  slow     2.546     2.722  2.811   0.264  2.592
+core_n (narrow)  typical  1.699     1.814  1.869   0.171  1.727
+core_n (narrow)  fast     1.206     1.290  1.325   0.119  1.228
+sample           slow     1.449     1.462  1.486   0.037  1.393            0.012
+sample           typical  0.920     0.934  0.958   0.037  0.890            0.013
+sample           fast     0.626     0.636  0.656   0.030  0.606            0.008
+fabric           slow     0.993     1.034  1.145   0.152  0.984            0.038
+fabric           typical  0.640     0.662  0.755   0.115  0.630            0.025
+fabric           fast     0.442     0.455  0.531   0.089  0.432            0.018
+scan             slow     1.896     2.075  2.267   0.371  1.975
+scan             typical  1.292     1.406  1.486   0.194  1.338
+scan             fast     0.932     1.018  1.057   0.126  0.969
 ===============  =======  ========  =====  ======  =====  ===============  =========
 
-Every clock meets its limits at the slow corner; ``core_n`` has 86 ps to spare. Each
-of the core tree's 370 clock gates of the RTL has copies that serve at most six
-registers within 50 um, and the ungated core tree's buffers were taken to the smallest
-drive that keeps its latest arrival (specification, "Clock insertion budget"). The scan
-clock reaches all three trees through the test muxes, so its
-skew is the spread between the trees.
+Every clock meets its limits at the slow corner; ``core_n`` has 189 ps to spare. The
+core tree is a fixed distribution of drive 16 buffers on triple-width Metal4 and Metal5
+from the scan mux to 16 taps, with the tree builder's local trees below the taps; each
+of the core tree's clock gates has copies that serve at most six registers within
+50 um (specification, "Clock insertion budget"). The core clock's skew, 0.264 ns at
+the slow corner, is the spread between the earliest and the latest tap's sinks. The
+scan clock reaches all three trees through the test muxes, so its skew is the spread
+between the trees.
 
 Port budgets
 ------------
@@ -395,15 +398,15 @@ block and TopVia2 arrays at each crossing of a block strap of the same net. The 
 has no other supply entry.
 
 The static IR-drop budget is 3% a rail, shared between the block and the chip.
-Sign-off's ir check on run route_8 fed the block over all its TopMetal1 pin shapes
-at once as ideal supplies, at the power of the W workload (224.8 mW) at the typical
+Sign-off's ir check on run route_10 fed the block over all its TopMetal1 pin shapes
+at once as ideal supplies, at the power of the W workload (231.1 mW) at the typical
 corner (1.20 V):
 
 =====  ===================================  =========================
-rail   block's own drop, route_8 sign-off   left to the chip's grid
+rail   block's own drop, route_10 sign-off  left to the chip's grid
 =====  ===================================  =========================
-VDD    0.063% (0.751 mV)                    2.937% (35.25 mV)
-VSS    0.063% (0.751 mV)                    2.937% (35.25 mV)
+VDD    0.071% (0.853 mV)                    2.929% (35.15 mV)
+VSS    0.081% (0.966 mV)                    2.919% (35.03 mV)
 =====  ===================================  =========================
 
 The chip's share counts from its bumps or pads to the block's TopMetal1 straps,
@@ -415,7 +418,7 @@ straps, or land on them often enough that this drop stays small.
 Power
 ~~~~~
 
-For the chip's power budget, sign-off's power check on run route_8 at the typical
+For the chip's power budget, sign-off's power check on run route_10 at the typical
 corner (1.20 V, 25 C), with the activity of the bench's W workload and N case on the
 routed netlist (zero delay, so glitches are left out), in mW:
 
@@ -423,16 +426,17 @@ routed netlist (zero delay, so glitches are left out), in mW:
 run                              total    clock    clock by tree: core / sample /
                                                    fabric
 ===============================  =======  =======  ===============================
-W workload, whole run            224.8    53.9     52.92 / 0.50 / 0.53
-W workload, run state only       237.7    54.5     53.47 / 0.50 / 0.53
-N case, whole run                118.3    29.5     28.70 / 0.25 / 0.53
-N case, from the switch to N     117.1    27.5     26.75 / 0.25 / 0.53
+W workload, whole run            231.1    59.7     58.59 / 0.50 / 0.53
+W workload, run state only       243.9    60.2     not split
+N case, whole run                121.7    32.6     31.77 / 0.25 / 0.53
+N case, from the switch to N     120.3    30.4     not split
 ===============================  =======  =======  ===============================
 
 Leakage is 0.04 mW; the 13 SRAM macros take 0.4 mW in W. The core tree's figure
-includes ``clk_core`` to the rate mux and the divider. The windows (run state, and N
-from the switch) are those of ``make power-wide-window`` and ``make
-power-narrow-window``; the other rows are ``make signoff`` and ``make power-narrow``
+includes ``clk_core`` to the rate mux and the divider and the distribution above the
+taps. The windows (run state, and N from the switch) are those of ``make
+power-wide-window`` and ``make power-narrow-window``; the other rows are ``make
+signoff`` and ``make power-narrow``, split by ``make clock-power-split``
 (runs/power_narrow.rst).
 
 Layers over the block
@@ -456,9 +460,39 @@ Sign-off's routing check holds every signal and clock net to Metal5 and every su
 wire to TopMetal1. The chip may therefore cross the block on TopMetal2 only, and
 reaches down from it only by TopVia2 onto the supply straps. The block's timing was
 closed with nothing above TopMetal1, so the coupling of chip wires on TopMetal2 to the
-block's wiring is not in its figures. The block holds no metal or active density fill.
-The chip's fill step must fill it, and the block's timing with that fill was not
-checked.
+block's wiring is not in its figures.
+
+Density
+~~~~~~~
+
+The block holds no metal or active density fill, and leaves it to the chip's fill
+step. The kit's density rules were run once on the release GDS without fill (``make
+density``, run route_10). Every maximum-density rule passes in the block. The minimum
+rules that the chip's fill must meet, by layer:
+
+==========  ==========  =========  =========  ==============================
+layer       density, %  minimum %  maximum %  result in the block
+==========  ==========  =========  =========  ==============================
+Activ       35.06       35.0       55.0       within
+GatPoly     20.37       15.0       -          within
+Metal1      30.31       35.0       60.0       under the minimum (M1.j)
+Metal2      12.81       35.0       60.0       under (M2.j; M2Fil.h, 29)
+Metal3      13.30       35.0       60.0       under (M3.j; M3Fil.h, 28)
+Metal4      12.28       35.0       60.0       under (M4.j; M4Fil.h, 27)
+Metal5      10.25       35.0       60.0       under (M5.j; M5Fil.h, 30)
+TopMetal1   14.87       25.0       70.0       under the minimum (TM1.c)
+TopMetal2   0.00        25.0       70.0       under the minimum (TM2.c)
+LBE         0.00        -          20.0       within
+==========  ==========  =========  =========  ==============================
+
+Densities are global over the block's GDS. MxFil.h asks for at least 25% of Metal2 to
+Metal5 with their filler in every window of 800 x 800 um; the figure after each is the
+number of windows that the deck marked. The block has no TopMetal2, so its 25% comes
+wholly from the chip's straps and fill over it; the chip's TopMetal2 straps over the
+block (see Supply) count towards it. Activ lies just above its minimum without fill
+(35.06% for 35.0%). No maximum-density rule has a marker.
+
+The block's timing with the chip's fill was not checked.
 
 Resets and rate switch
 ----------------------
@@ -576,26 +610,25 @@ windows above are widened by that spread (inputs 5.0 to 12.0 ns, outputs at most
 
 The layout flow's own constraints carry the scan clock through all three trees with
 ``scan_en`` free, so its hold repair has covered the capture paths between registers
-and macros in every run. Run route_9 (whose layout is run route_8's, byte for byte)
-passed sign-off's ``capture`` and ``shift`` modes at every corner. By class of path
-in ``capture``, from ``make capture-paths`` with the views' slow and fast SPEF
-(runs/route_9.rst):
+and macros in every run. Run route_10 passed sign-off's ``capture`` and ``shift``
+modes at every corner. By class of path in ``capture``, from ``make capture-paths``
+with the views' slow and fast SPEF (runs/route_10.rst):
 
 ====================================  ============  ==========  ==========
 class                                 endpoints     setup,      hold,
                                                     slow (ns)   fast (ns)
 ====================================  ============  ==========  ==========
-FIFO words, sample to core            129           +35.755     +0.310
-FIFO pointers, both ways              8             +36.987     +0.163
-register handshake, both ways         45            +36.919     +0.136
-read data, core to fabric             32            +36.392     +0.230
-overflow and interrupt levels         2             +36.994     +0.148
-SRAM reads                            352           +31.196     +1.800
-into the SRAMs                        689           +23.886     +0.159
-``scan_en`` to scan enables           32,963        +15.843     +5.195
-functional inputs                     217           +23.886     +4.959
-functional outputs                    35            +27.319     +5.138
-any other                             (the rest)    +16.151     +0.072
+FIFO words, sample to core            129           +35.162     +0.311
+FIFO pointers, both ways              8             +36.366     +0.224
+register handshake, both ways         45            +36.156     +0.243
+read data, core to fabric             32            +36.583     +0.374
+overflow and interrupt levels         2             +36.526     +0.280
+SRAM reads                            352           +31.313     +1.804
+into the SRAMs                        689           +23.479     +0.147
+``scan_en`` to scan enables           32,963        +14.385     +5.220
+functional inputs                     217           +23.479     +5.082
+functional outputs                    35            +27.403     +5.018
+any other                             (the rest)    +16.415     +0.067
 ====================================  ============  ==========  ==========
 
 What pattern generation must still mask, and why:
@@ -627,5 +660,4 @@ Not checked
   reset pulse during capture.
 * The static IR drop is the block's own, fed from all its TopMetal1 pins at once, not
   from the chip's bumps or pads. Current density was not judged.
-* Coupling from chip wires on TopMetal2, the density fill and the kit's extra DRC
-  rules.
+* Coupling from chip wires on TopMetal2, and the density fill.

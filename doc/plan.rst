@@ -418,15 +418,15 @@ contents after a core reset are undefined as well.
 Clocks, modes and resets
 ------------------------
 
-===========  ======================  ======================  ======================  ============
-clock        source                  wide                    narrow                  shift
-===========  ======================  ======================  ======================  ============
-core_w       ``clk_core``            6.109 ns, core tree     6.109 ns, divider only  off
-core_n       core_w / 2 at corner    off                     12.218 ns, core tree    off
-sample       ``clk_smp``             24.437 ns               48.875 ns               off
-fabric       ``clk_fab``             10.0 ns                 10.0 ns                 off
-scan         ``clk_scan``            off                     off                     40.0 ns, all trees
-===========  ======================  ======================  ======================  ============
+===========  ======================  ======================  ======================  ==================  ==================
+clock        source                  wide                    narrow                  shift               capture
+===========  ======================  ======================  ======================  ==================  ==================
+core_w       ``clk_core``            6.109 ns, core tree     6.109 ns, divider only  off                 off
+core_n       core_w / 2 at corner    off                     12.218 ns, core tree    off                 off
+sample       ``clk_smp``             24.437 ns               48.875 ns               off                 off
+fabric       ``clk_fab``             10.0 ns                 10.0 ns                 off                 off
+scan         ``clk_scan``            off                     off                     40.0 ns, all trees  40.0 ns, all trees
+===========  ======================  ======================  ======================  ==================  ==================
 
 ``clk_core`` feeds a divider and a glitch-free rate mux at the south-west corner, and a
 second glitch-free mux selects ``clk_scan`` when ``scan_mode`` is high. Both are built
@@ -545,68 +545,81 @@ centre and the north-east around the readout macros. Three things differ from th
 Clock insertion budget
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The core clock must reach the far north-east macros within 3.0 ns through both muxes,
-and in N also through the divider. The budget of the N path at the slow corner:
+The core clock must reach every register and macro clock pin within 3.0 ns through
+both muxes, and in N also through the divider, with at most 0.6 ns of skew (slow
+corner, maximum RC, 5% late derate). We aim at 2.85 ns, so that 150 ps remain for the
+netlist changes that an ECO brings at ``BEAMS`` = 8.
 
-==========================================  =====
-item                                        ns
-==========================================  =====
-divider clock-to-output                     0.37
-two glitch-free muxes, NAND2 of drive 2     0.60
-trunk, about 3.9 mm to the north-east       0.80
-two leaf levels                             0.45
-clock gate (not on the north-east branch)   0.26
-margin                                      0.52
-==========================================  =====
+The core tree is built in two parts. Above the taps it is a fixed distribution, placed
+by the clock tree stage itself:
 
-The W path is about 0.4 ns shorter. The trunk runs on Metal4 and Metal5 at double
-width and spacing from the corner to the centre of the sinks, the macro clock pins hang
-on the register tree, and the north-east branch has no clock gate.
+- The core area is cut into a grid of 4 x 4 cells, and the core clock sinks of each
+  cell (registers, and clock gates with their copies) get a tap at their centroid. A
+  cell with fewer than 200 sinks would join the nearest tap, and none does at
+  ``BEAMS`` = 8. The 16 taps serve 600 to 2,650 sinks each.
+- A trunk of two drive 16 buffers runs from the scan mux at the south-west corner to
+  the hub, the centroid of the taps, in two steps of about 1,100 um.
+- At the hub one drive 16 buffer for each quadrant drives the wire to the quadrant's
+  node, the centroid of its four taps. At each node one drive 16 buffer for each tap
+  drives the wire to the tap.
+- Every wire above the taps has triple width and double spacing on Metal4 and Metal5.
+  The tree builder and the power recovery leave these nets and buffers alone.
 
-Run route_8 (runs/route_8.rst), the database of release 1.2, spends the N path to its
-latest register (a shadow register of beam 4's code generator, behind a copy of its
-clock gate) as follows, routed and extracted at the slow corner with its maximum RC,
-late (``make gate-table``):
+Below the taps the tree builder builds the local trees, all 16 in one run for the
+clock, so that it balances them against each other and the gated branches against the
+ungated ones. Each clock gate of the core tree has copies, so that a gate serves at
+most six registers within 50 um. The macro clock pins hang on the nearest leaf of the
+ungated tree and count in the insertion and skew like the registers. The sample and
+fabric trees stay local to their edges and are built by the builder alone. In
+``shift`` and ``capture`` the scan clock passes the scan mux into the same core tree
+and the test muxes at the ``clk_smp`` and ``clk_fab`` pins into the other two, and
+each chain that passes from one tree to another does so through a lockup latch.
 
-==========================================  =====
-item                                        ns
-==========================================  =====
-pin and the buffer of the divider's clock   0.17
-divider clock-to-output (drive 2)           0.31
-divider buffer (drive 8)                    0.13
-two glitch-free muxes, NAND2 of drive 2     0.35
-trunk of two buffers, 2.2 mm to the centre  0.40
-six levels of the tree builder              1.18
-copy of the clock gate                      0.22
-buffer below the copy, six registers        0.15
-total (limit 3.0)                           2.914
-==========================================  =====
+A change of netlist moves the taps, and with them the nodes and the hub, by the shift
+of the sinks' centroids, but leaves the number of stages above the taps and the shape
+of the distribution as they are. The local trees are small enough that the builder
+gives each one at most four buffer levels and a gate. Up to release 1.3 the builder
+built the whole tree from one tap at the end of the trunk, and its depth moved with
+its input: 8 cells between the tap and every sink in run route_8, and 9 to 11 cells,
+with levels of fan-out 1 and 2, for trial 9a's netlist, 112 ps later.
 
-The budget's two leaf levels became six to eight buffer levels and a clock gate. The
-28,593 sinks need at least five levels at the kit's fan-out limit of 8, and the tree
-builder balances each clock gate's branch against the ungated registers. The kit's one
-clock gate with a test enable has drive 1, so a gate of 12 to 545 registers drove one
-to four buffer levels of its own. In run route_6 the builder reached the gates up to
-0.88 ns before their last registers, and the latest register, behind a gate of 12 that
-drove two buffers (0.44 ns for the gate and the buffer), arrived at 3.004 ns, 4 ps
-over the limit. The clock tree stage therefore gives each gate of the core tree copies,
-on the same clock, enable and test enable, so that a gate serves at most six registers
-within 50 um through one buffer: 2,708 copies of the 378 gates. Run route_7 had
-copies of four within 30 um on every tree (5,182), for 2.875 ns, but they cost 30 mW
-in the W workload; six within 50 um cost 27 ps of insertion against them and save
-16 mW once the recovery below is applied to both (runs/route_8.rst, trials A1 and
-A5).
+The budget of the N path, against run route_10 (runs/route_10.rst) on its latest
+register, measured as the limit is (``make clock-insertion``, ``make clock-levels``):
+
+==============================================  ======  ========
+stage                                           budget  route_10
+==============================================  ======  ========
+pin to the scan mux output (divider and muxes)  0.97    0.960
+trunk, two buffers to the hub                   0.46    0.455
+distribution, hub and node buffers to the tap   0.53    0.524
+local tree, up to four buffer levels            0.67    0.657
+clock gate copy                                 0.22    0.215
+total, the aim                                  2.85    2.811
+margin against the limit of 3.0 ns              0.15    0.189
+==============================================  ======  ========
+
+A copy that drives its registers directly takes about 0.21 ns. One that drives a
+buffer takes 0.36 ns with the buffer, and the builder then sets it one local level
+higher. The W path is 0.55 ns shorter. The taps reach their latest sinks between 2.73
+and 2.81 ns, and the earliest sink arrives at 2.55 ns, a skew of 0.26 ns. Hold
+between the taps is repaired after the tree at the slow and the fast corner together,
+and again in the ECO round on the routed design.
+
+The same flow, with no setting changed, was built on two other netlists at ``BEAMS``
+= 8 (``make robustness``): trial 9a's, whose synthesis also read capture's port
+windows (``constraints/variants/capture_windows.sdc``), and the release netlist with
+64 spare flops on the core clock and 64 spare NAND2 gates (``scripts/spare_cells.py``).
+Their ``core_n`` insertion was 2.829 and 2.807 ns with skews of 0.33 and 0.23 ns.
+Their taps lay within 60 um of run route_10's, their hub within 5 um. An ECO applied to
+the routed database, which keeps the distribution as it stands, has not been tried.
 
 The builder sizes every buffer for the deepest branch, though most branches are
 balanced to it by padding. A power recovery step after the tree therefore takes each
-buffer of the ungated core tree to the smallest drive (16, 8, 4 or 2) whose sinks
-still arrive no later than the tree's latest sink, with at most 0.18 ns of slew at
-them at the slow corner (the sign-off bound is 0.15 ns at the typical corner, where
-slews are about two thirds of the slow corner's). In run route_8 it took 1,774 buffers
-to drive 2 and 271 to drive 4, of 2,654. The total is 2.914 ns, 86 ps under the limit,
-with the W path at 2.360 ns and a skew of 0.201 ns, and the W workload's clock power is
-53.9 mW (route_6: 57.7, route_7: 88.6). Sample and fabric trees stay local to their
-edges (1.49 and 1.14 ns insertion, 0.05 and 0.15 ns skew, against 2.7 and 0.5 ns).
+buffer of the local trees that is not behind a clock gate to the smallest drive (16,
+8, 4 or 2) whose sinks still arrive no later than the tree's latest sink, with at most
+0.18 ns of slew at them at the slow corner. Sign-off bounds the slew at register clock
+pins at 0.15 ns at the typical corner, where slews are about two thirds of the slow
+corner's.
 
 Scan pin timing
 ~~~~~~~~~~~~~~~
