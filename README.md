@@ -301,9 +301,10 @@ the project's own checks of the routed design (floorplan and scan targets, clock
 insertion, scan shift, four-state reset runs of the RTL and the routed netlist, and the
 mode-switch simulation), each with its bad input where it has one. A check whose miss
 stands in signoff/pending is printed as MISS and counts as neither passed nor failed.
-It prints `N passed, N failed` last. A clean clone of commit fa6da39 passed `.ci/run`
-in 22 minutes here, with an empty HOME and only the system's PATH (22 passed, 0 failed,
-no listed miss), and its flow rebuilt the final DEF of run route_8 byte for byte. Where
+It prints `N passed, N failed` last. A clean clone of commit f4360e2 passed `.ci/run`
+in 27 minutes here, with an empty HOME and only the system's PATH (22 passed, 0 failed,
+no listed miss), and its flow rebuilt the final DEF of run route_10 byte for byte. The
+commits after it change only documents. Where
 the system's Python refuses pip, `.ci/run` takes numpy and pytest from apt; the
 presence of the installed tools is checked by tools/present.sh.
 
