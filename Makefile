@@ -5,6 +5,13 @@ SHELL := /bin/bash
 TOP   := dunajec_bf
 BEAMS ?= 8
 B     ?= build/flow
+# the routed database that the checks, views and sign-off take: the ECO's
+E     := build/eco
+F     ?= $(E)
+ECO_PATCHES := eco/reg_bank.patch $(wildcard eco/dunajec_bf_tb.patch eco/dunajec_model.patch)
+ECO_PATCHED := rtl/reg_bank.sv $(if $(wildcard eco/dunajec_bf_tb.patch),tb/dunajec_bf_tb.sv) \
+               $(if $(wildcard eco/dunajec_model.patch),model/dunajec_model.py)
+ECO_DESIGN  := $(E)/design.json
 S     := build/signoff
 
 # KIT AND PLATFORM VIEWS
@@ -32,6 +39,17 @@ PNR_RUN := LIBS="$(LIBERTY_FILES)" $(PNR_RUN)
 # DESIGN SOURCES
 DESIGN    ?= design.json
 RTL_FILES  = $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN)))
+
+# The checks of a routed database take the sources that it was built from:
+# the ECO's patched copies with the ECO's database, which make eco-sources
+# writes first.
+ECO_CHECKED    := $(filter $(E),$(F))
+CHECK_DESIGN   := $(if $(ECO_CHECKED),$(ECO_DESIGN),$(DESIGN))
+DESIGN_FIELD    = $(if $(wildcard $(CHECK_DESIGN)),$(shell python3 -c 'import json,sys; print(" ".join(eval("json.load(open(sys.argv[1]))" + sys.argv[2])))' $(CHECK_DESIGN) '$(1)'))
+CHECK_RTL       = $(call DESIGN_FIELD,["files"])
+CHECK_BENCH     = $(call DESIGN_FIELD,["bench"]["files"])
+CHECK_SOURCES   = @test -n "$(CHECK_RTL)" -a -n "$(CHECK_BENCH)" || { echo "no sources in $(CHECK_DESIGN): run make eco-sources"; exit 1; }
+SIGNOFF_CONFIG := signoff/$(TOP)$(if $(ECO_CHECKED),_eco).toml
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .PHONY: all check unit-test synth synth-units floorplan place congestion picture unit-picture early check-floorplan check-floorplan-bad clock-reset-test \
@@ -145,10 +163,10 @@ unit-picture: scripts/unit_picture.py
 	  || { cat $(B)/unit_picture.txt; exit 1; }
 	cat $(B)/unit_picture.txt
 
-layout-picture: $(B)/final.odb flow/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT=$(B)/final.def PICTURE=$(B)/layout.png \
-	  openroad -no_init -no_splash -gui flow/layout_picture.tcl > $(B)/layout_picture.log 2>&1 \
-	  || { tail $(B)/layout_picture.log; exit 1; }
+layout-picture: $(F)/final.odb flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT=$(F)/final.def PICTURE=$(F)/layout.png \
+	  openroad -no_init -no_splash -gui flow/layout_picture.tcl > $(F)/layout_picture.log 2>&1 \
+	  || { tail $(F)/layout_picture.log; exit 1; }
 
 # CLOCK TREE AND ROUTING
 clock-tree: $(B)/clock_tree.odb
@@ -158,25 +176,30 @@ final: $(B)/final.odb
 
 # ROUTED TIMING BY MODE
 # Extracted wires, slow and fast corner.
-$(B)/routed_%.txt: $(B)/final.odb flow/report_routed.tcl constraints/%.sdc
-	FLOW_DIR=$(B) STAGE=report INPUT=$(B)/final.odb MODE=$* $(BOTH_CORNERS) $(PNR_RUN) flow/report_routed.tcl \
-	  > $(B)/routed_$*.log 2>&1 || { tail -30 $(B)/routed_$*.log; exit 1; }
-	@if grep -E $(PNR_FATAL) $(B)/routed_$*.log; then echo "routed $*: a constraint matched nothing"; rm $@; exit 1; fi
+$(F)/routed_%.txt: $(F)/final.odb flow/report_routed.tcl constraints/%.sdc
+	FLOW_DIR=$(F) STAGE=report INPUT=$(F)/final.odb MODE=$* $(BOTH_CORNERS) $(PNR_RUN) flow/report_routed.tcl \
+	  > $(F)/routed_$*.log 2>&1 || { tail -30 $(F)/routed_$*.log; exit 1; }
+	@if grep -E $(PNR_FATAL) $(F)/routed_$*.log; then echo "routed $*: a constraint matched nothing"; rm $@; exit 1; fi
 	cat $@
 
 # GDS
 CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 PYTHON_EXE ?= python3
 
-$(B)/gds.stamp: $(B)/final.odb flow/stream_gds.py FORCE
-	$(call stamp,$(B)/final.def flow/stream_gds.py $(CELL_GDS),gds)
+# gds_rule folder: the folder's final DEF streamed with the kit's cells
+define gds_rule
+$(1)/gds.stamp: $(1)/final.odb flow/stream_gds.py FORCE
+	$$(call stamp,$(1)/final.def flow/stream_gds.py $(CELL_GDS),gds)
 
-$(B)/final.gds: $(B)/gds.stamp
-	CELL_GDS="$(CELL_GDS)" $(PYTHON_EXE) flow/stream_gds.py $(B)/final.def $@ > $(B)/stream_gds.log 2>&1 \
-	  || { tail $(B)/stream_gds.log; rm -f $@; exit 1; }
-	tail -1 $(B)/stream_gds.log
+$(1)/final.gds: $(1)/gds.stamp
+	CELL_GDS="$(CELL_GDS)" $(PYTHON_EXE) flow/stream_gds.py $(1)/final.def $$@ > $(1)/stream_gds.log 2>&1 \
+	  || { tail $(1)/stream_gds.log; rm -f $$@; exit 1; }
+	tail -1 $(1)/stream_gds.log
+endef
+$(eval $(call gds_rule,$(B)))
+$(eval $(call gds_rule,$(E)))
 
-gds: $(B)/final.gds
+gds: $(F)/final.gds
 
 # HAND-OFF VIEWS
 # What chip integration receives, written from the final database into
@@ -198,7 +221,7 @@ LIBS_fast    := $(FAST_LIBS)
 VIEW_SCRIPTS := flow/views_load.tcl flow/views_layout.tcl flow/views_parasitics.tcl flow/views_sdc.tcl \
                 flow/views_model.tcl scripts/pin_order.py scripts/check_views.py scripts/check_views_layout.tcl \
                 scripts/check_views_timing.tcl
-VIEW_ENV      = VIEWS_DIR=$(V) INPUT=$(B)/final.odb LIBS_slow="$(LIBS_slow)" LIBS_typ="$(LIBS_typ)" LIBS_fast="$(LIBS_fast)"
+VIEW_ENV      = VIEWS_DIR=$(V) INPUT=$(F)/final.odb LIBS_slow="$(LIBS_slow)" LIBS_typ="$(LIBS_typ)" LIBS_fast="$(LIBS_fast)"
 LAYOUT_VIEWS := $(V)/dunajec_bf.lef $(V)/dunajec_bf.v $(V)/dunajec_bf_pg.v
 VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(V)/dunajec_bf_$(corner).spef)
 VIEW_MODELS   = $(foreach corner,$(if $(filter $(1),$(TEST_MODES)),$(TEST_CORNERS),$(VIEW_CORNERS)),$(V)/dunajec_bf_$(1)_$(corner).lib)
@@ -216,17 +239,17 @@ define view_run
 	@if grep -E $(PNR_FATAL) $(V)/work/$(1).log; then echo "$(1): a name matched nothing"; rm -f $(3); exit 1; fi
 endef
 
-$(V)/work/views.stamp: $(B)/final.odb $(B)/final.gds $(VIEW_SCRIPTS) $(SDC_FILES) FORCE
-	$(call stamp,$(B)/final.odb $(B)/final.def $(B)/final.gds $(VIEW_SCRIPTS) $(SDC_FILES),$(LIBS_slow) $(LIBS_typ) $(LIBS_fast))
+$(V)/work/views.stamp: $(F)/final.odb $(F)/final.gds $(VIEW_SCRIPTS) $(SDC_FILES) FORCE
+	$(call stamp,$(F)/final.odb $(F)/final.def $(F)/final.gds $(VIEW_SCRIPTS) $(SDC_FILES),$(LIBS_slow) $(LIBS_typ) $(LIBS_fast))
 
 $(V)/dunajec_bf.gds: $(V)/work/views.stamp
-	cp $(B)/final.gds $@
+	cp $(F)/final.gds $@
 
 $(LAYOUT_VIEWS) &: $(V)/work/views.stamp
 	$(call view_run,views_layout,$(VIEW_ENV) CORNERS=slow $(PNR_RUN) flow/views_layout.tcl,$(LAYOUT_VIEWS))
 
 $(VIEW_SPEFS) &: $(V)/work/views.stamp
-	$(call view_run,views_parasitics,VIEWS_DIR=$(V) DEF=$(B)/final.def $(EXTRACT_RUN) flow/views_parasitics.tcl,$(VIEW_SPEFS))
+	$(call view_run,views_parasitics,VIEWS_DIR=$(V) DEF=$(F)/final.def $(EXTRACT_RUN) flow/views_parasitics.tcl,$(VIEW_SPEFS))
 
 # Mean arrivals are picked with all three corners loaded, as the one
 # reference pin must serve each of them.
@@ -242,7 +265,7 @@ $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call vie
 $(foreach mode,$(TEST_MODES),$(foreach corner,$(TEST_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
 
 $(V)/pin_order.csv: $(V)/work/views.stamp
-	python3 scripts/pin_order.py $(B)/final.def $@ || { rm -f $@; exit 1; }
+	python3 scripts/pin_order.py $(F)/final.def $@ || { rm -f $@; exit 1; }
 
 # READ-BACK
 # view_check log name, command: passes on exit 0 with a PASS line and no
@@ -257,7 +280,7 @@ endef
 
 CHECK_LAYOUT = $(PNR_RUN) scripts/check_views_layout.tcl
 CHECK_TIMING = $(PNR_RUN) scripts/check_views_timing.tcl
-CHECK_FILES  = $(PYTHON_EXE) scripts/check_views.py --odb $(B)/final.odb --source-gds $(B)/final.gds
+CHECK_FILES  = $(PYTHON_EXE) scripts/check_views.py --odb $(F)/final.odb --source-gds $(F)/final.gds
 CHECK_MODE   = VIEW_NETLIST=$(V)/dunajec_bf.v VIEW_SDC=$(V)/dunajec_bf_$(1).sdc VIEW_MODELS="$(2)" $(CHECK_TIMING)
 
 $(V)/work/readback.ok: $(VIEW_FILES)
@@ -327,8 +350,12 @@ views-bad: $(V)/work/readback.ok
 early: $(B)/placed.ok
 	signoff run signoff/$(TOP).toml --early $(B)/placed.def --out $(S)/early
 
-check-floorplan: $(B)/detail_place.odb
-	FLOW_DIR=$(B) PLACED=$(B)/placed.def $(PNR_RUN) scripts/check_floorplan.tcl
+# The ECO's routed DEF keeps the release's placement and adds its cells and
+# scan flop, so the check reads it in place of the placed DEF.
+FLOORPLAN_DEF = $(if $(ECO_CHECKED),$(F)/final.def,$(B)/placed.def)
+
+check-floorplan: $(B)/detail_place.odb $(if $(ECO_CHECKED),$(F)/final.odb)
+	FLOW_DIR=$(B) PLACED=$(FLOORPLAN_DEF) $(PNR_RUN) scripts/check_floorplan.tcl
 
 # A deliberately bad placement must fail the same check.
 check-floorplan-bad: $(B)/detail_place.odb
@@ -341,13 +368,13 @@ check-floorplan-bad: $(B)/detail_place.odb
 # CLOCK GATE COPIES
 # The equivalence check merges the clock tree stage's gate copies into their
 # gates; a copy whose enable comes from elsewhere must stop the merge.
-gate-copies-bad: $(B)/final.odb scripts/merge_gate_copies.py tests/cases/gate_copy_bad.py tests/cases/gate_copy_clone_bad.py
-	@mkdir -p $(B)/bad; python3 tests/cases/gate_copy_bad.py $(B)/final.v $(B)/bad/gate_copy.v
+gate-copies-bad: $(F)/final.odb scripts/merge_gate_copies.py tests/cases/gate_copy_bad.py tests/cases/gate_copy_clone_bad.py
+	@mkdir -p $(B)/bad; python3 tests/cases/gate_copy_bad.py $(F)/final.v $(B)/bad/gate_copy.v
 	@if python3 scripts/merge_gate_copies.py $(B)/bad/gate_copy.v $(B)/bad/gate_copy_merged.v > $(B)/bad/gate_copy.log 2>&1; then \
 	  echo "merge_gate_copies merged a copy with another enable"; exit 1; \
 	elif grep '^FAIL copy' $(B)/bad/gate_copy.log; then echo "merge_gate_copies refused the bad copy, as it should"; \
 	else cat $(B)/bad/gate_copy.log; echo "merge_gate_copies stopped without a finding"; exit 1; fi
-	@python3 tests/cases/gate_copy_clone_bad.py $(B)/final.v $(B)/bad/gate_clone.v
+	@python3 tests/cases/gate_copy_clone_bad.py $(F)/final.v $(B)/bad/gate_clone.v
 	@if python3 scripts/merge_gate_copies.py $(B)/bad/gate_clone.v $(B)/bad/gate_clone_merged.v > $(B)/bad/gate_clone.log 2>&1; then \
 	  echo "merge_gate_copies merged a copy whose enable is a clone of another function"; exit 1; \
 	elif grep '^FAIL copy' $(B)/bad/gate_clone.log; then echo "merge_gate_copies refused the copy on a wrong clone, as it should"; \
@@ -356,12 +383,12 @@ gate-copies-bad: $(B)/final.odb scripts/merge_gate_copies.py tests/cases/gate_co
 # CLOCK INSERTION AND SKEW
 # From the pins at the slow corner, by mode; the placed design before the
 # tree is a bad input that must fail.
-CLOCK_DB ?= $(B)/final.odb
+CLOCK_DB ?= $(F)/final.odb
 
 # The limits bind at the slow corner, which sign-off extracts with maximum
 # RC, so the final database is timed with the slow SPEF of the views. Any
 # other database gets the session's own nominal extraction or estimate.
-CLOCK_LIMIT_SPEF ?= $(if $(filter $(B)/final.odb,$(CLOCK_DB)),$(V)/dunajec_bf_slow.spef)
+CLOCK_LIMIT_SPEF ?= $(if $(filter $(F)/final.odb,$(CLOCK_DB)),$(V)/dunajec_bf_slow.spef)
 
 clock-insertion: $(CLOCK_DB) scripts/clock_insertion.tcl $(CLOCK_LIMIT_SPEF)
 	@for mode in wide narrow; do \
@@ -375,22 +402,22 @@ clock-insertion: $(CLOCK_DB) scripts/clock_insertion.tcl $(CLOCK_LIMIT_SPEF)
 # in N at the slow corner with the views' slow SPEF; then the clock path to
 # the latest register, stage by stage.
 .PHONY: gate-table
-gate-table: $(B)/final.odb $(V)/dunajec_bf_slow.spef scripts/gate_table.tcl scripts/gate_table.py
-	FLOW_DIR=$(B) STAGE=report INPUT=$(B)/final.odb MODE=narrow SPEF=$(V)/dunajec_bf_slow.spef $(PNR_RUN) \
+gate-table: $(F)/final.odb $(V)/dunajec_bf_slow.spef scripts/gate_table.tcl scripts/gate_table.py
+	FLOW_DIR=$(F) STAGE=report INPUT=$(F)/final.odb MODE=narrow SPEF=$(V)/dunajec_bf_slow.spef $(PNR_RUN) \
 	  scripts/gate_table.tcl > $(B)/gate_table.log 2>&1 || { tail $(B)/gate_table.log; exit 1; }
-	python3 scripts/gate_table.py final=$(B)
+	python3 scripts/gate_table.py final=$(F)
 
 # CORE TREE BY LEVEL
 # The core tree below its taps by level and kind of sink, and the latest
 # sink's clock path with each net's routed length, in N at the slow corner.
-clock-levels: $(B)/final.odb $(V)/dunajec_bf_slow.spef scripts/clock_levels.tcl
-	FLOW_DIR=$(B) STAGE=report INPUT=$(B)/final.odb MODE=narrow SPEF=$(V)/dunajec_bf_slow.spef $(PNR_RUN) \
+clock-levels: $(F)/final.odb $(V)/dunajec_bf_slow.spef scripts/clock_levels.tcl
+	FLOW_DIR=$(F) STAGE=report INPUT=$(F)/final.odb MODE=narrow SPEF=$(V)/dunajec_bf_slow.spef $(PNR_RUN) \
 	  scripts/clock_levels.tcl > $(B)/clock_levels.log 2>&1 || { tail $(B)/clock_levels.log; exit 1; }
 
 # The core clock's wires over the floorplan: the distribution above the taps
 # and the builder's trees below them.
-tree-picture: $(B)/final.odb flow/tree_picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT=$(B)/final.def PICTURE=$(B)/clock_tree.png \
+tree-picture: $(F)/final.odb flow/tree_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT=$(F)/final.def PICTURE=$(F)/clock_tree.png \
 	  openroad -no_init -no_splash -gui flow/tree_picture.tcl > $(B)/tree_picture.log 2>&1 \
 	  || { tail $(B)/tree_picture.log; exit 1; }
 
@@ -423,14 +450,14 @@ clock-insertion-bad: $(B)/detail_place.odb scripts/clock_insertion.tcl
 # belong to, the SRAMs, scan_en, the ports, the rest) at the slow and the
 # fast corner, with the views' SPEF of each. The trees come from a W session.
 .PHONY: capture-paths
-CAPTURE_DIR := $(B)/capture_paths
+CAPTURE_DIR := $(F)/capture_paths
 
-capture-paths: $(B)/final.odb $(V)/dunajec_bf_slow.spef $(V)/dunajec_bf_fast.spef scripts/capture_paths.tcl
+capture-paths: $(F)/final.odb $(V)/dunajec_bf_slow.spef $(V)/dunajec_bf_fast.spef scripts/capture_paths.tcl
 	@mkdir -p $(CAPTURE_DIR)
-	TREES_OUT=$(CAPTURE_DIR)/trees.txt FLOW_DIR=$(CAPTURE_DIR) STAGE=report INPUT=$(B)/final.odb \
+	TREES_OUT=$(CAPTURE_DIR)/trees.txt FLOW_DIR=$(CAPTURE_DIR) STAGE=report INPUT=$(F)/final.odb \
 	  $(PNR_RUN) scripts/capture_paths.tcl > $(CAPTURE_DIR)/trees.log 2>&1 || { tail $(CAPTURE_DIR)/trees.log; exit 1; }
 	TREES_IN=$(CAPTURE_DIR)/trees.txt SPEF_SLOW=$(V)/dunajec_bf_slow.spef SPEF_FAST=$(V)/dunajec_bf_fast.spef \
-	  REPORT=$(CAPTURE_DIR)/classes.txt FLOW_DIR=$(CAPTURE_DIR) STAGE=report INPUT=$(B)/final.odb $(BOTH_CORNERS) \
+	  REPORT=$(CAPTURE_DIR)/classes.txt FLOW_DIR=$(CAPTURE_DIR) STAGE=report INPUT=$(F)/final.odb $(BOTH_CORNERS) \
 	  $(PNR_RUN) scripts/capture_paths.tcl > $(CAPTURE_DIR)/classes.log 2>&1 || { tail $(CAPTURE_DIR)/classes.log; exit 1; }
 	@if grep -E $(PNR_FATAL) $(CAPTURE_DIR)/classes.log; then echo "capture-paths: a name matched nothing"; exit 1; fi
 
@@ -491,20 +518,25 @@ clock-table-bad: $(CLOCK_DB) scripts/clock_insertion.tcl scripts/clock_table.py
 # that matches nothing, an illegal macro or an unconnected supply.
 MODES := wide narrow shift capture
 
-routed-checks: $(foreach mode,$(MODES),$(B)/routed_$(mode).txt) scripts/check_routed.py
-	python3 scripts/check_routed.py $(B) $(MODES)
+routed-checks: $(foreach mode,$(MODES),$(F)/routed_$(mode).txt) scripts/check_routed.py
+	python3 scripts/check_routed.py $(F) $(MODES)
 
 # EQUIVALENCE
-# The last netlist of the flow against the RTL, scan held off and the scan
-# outputs left out.
+# A routed netlist against the RTL, scan held off and the scan outputs left
+# out: netlist, synthesis stages, work folder and RTL files. The flow's
+# netlist is proved against the release RTL, the ECO's against the patched
+# copy.
 define equiv_check
 	EQUIV_TOP=$(TOP) EQUIV_LIBS="$(LIBERTY_FILES)" EQUIV_PARAMS="BEAMS=$(BEAMS)" \
 	EQUIV_CLOCKS="clk_core clk_smp clk_fab clk_scan" EQUIV_HOLD="scan_en=0 scan_mode=0" EQUIV_REMOVE="scan_out" \
-	  $(EQUIV_RUN) $(B)/final.v $(B)/synth_stages $(B)/equiv $(RTL_FILES)
+	  $(EQUIV_RUN) $(1) $(2) $(3) $(4)
 endef
 
 equiv: $(B)/final.odb
-	$(equiv_check)
+	$(call equiv_check,$(B)/final.v,$(B)/synth_stages,$(B)/equiv,$(RTL_FILES))
+
+eco-equiv: $(E)/final.odb $(ECO_DESIGN)
+	$(call equiv_check,$(E)/final.v,$(B)/synth_stages,$(E)/equiv,$(ECO_FILES))
 
 # SIGN-OFF AND CI
 # The whole sign-off command, then the project's own checks of the routed
@@ -513,13 +545,13 @@ equiv: $(B)/final.odb
 # Sign-off's rebuilt check compares the committed views with build/views.
 SIGNOFF_FLAGS ?=
 
-signoff: $(B)/final.odb $(B)/final.gds views
-	@mkdir -p $(S); signoff run signoff/$(TOP).toml -D flow=$(B) $(SIGNOFF_FLAGS) --out $(S)/full | tee $(S)/full.txt; \
+signoff: $(F)/final.odb $(F)/final.gds $(if $(ECO_CHECKED),$(E)/synth.v $(ECO_DESIGN)) views
+	@mkdir -p $(S); signoff run $(SIGNOFF_CONFIG) -D flow=$(F) $(SIGNOFF_FLAGS) --out $(S)/full | tee $(S)/full.txt; \
 	  status=$${PIPESTATUS[0]}; scripts/check.sh own || status=1; \
 	  $(MAKE) --no-print-directory views-bad || status=1; exit $$status
 
-release: $(B)/final.odb $(B)/final.gds views
-	@mkdir -p $(S); signoff run signoff/$(TOP).toml -D flow=$(B) --release $(SIGNOFF_FLAGS) --out $(S)/release \
+release: $(F)/final.odb $(F)/final.gds $(if $(ECO_CHECKED),$(E)/synth.v $(ECO_DESIGN)) views
+	@mkdir -p $(S); signoff run $(SIGNOFF_CONFIG) -D flow=$(F) --release $(SIGNOFF_FLAGS) --out $(S)/release \
 	  | tee $(S)/release.txt; exit $${PIPESTATUS[0]}
 
 # DENSITY
@@ -531,10 +563,11 @@ release: $(B)/final.odb $(B)/final.gds views
 DENSITY := $(S)/density
 
 .PHONY: density density-bad
-density: $(B)/final.gds scripts/density_table.py
-	@mkdir -p $(S); sed -e 's/^extra_rules = .*/extra_rules = false\ndensity = true/' signoff/$(TOP).toml > $(S)/density.toml
+density: $(F)/final.gds scripts/density_table.py
+	@mkdir -p $(S); sed -e 's/^extra_rules = .*/extra_rules = false\ndensity = true/' signoff/$(TOP).common.toml > $(S)/density.common.toml
+	@sed -e 's|signoff/$(TOP).common.toml|$(S)/density.common.toml|' $(SIGNOFF_CONFIG) > $(S)/density.toml
 	@grep -q '^density = true' $(S)/density.toml || { echo "density: the configuration has no [decks] entry to turn on"; exit 1; }
-	$(PIN) signoff run $(S)/density.toml -D flow=$(B) -j $(THREADS) --only drc --out $(DENSITY) > $(S)/density.txt 2>&1; \
+	$(PIN) signoff run $(S)/density.toml -D flow=$(F) -j $(THREADS) --only drc --out $(DENSITY) > $(S)/density.txt 2>&1; \
 	  tail -3 $(S)/density.txt
 	python3 scripts/density_table.py $(DENSITY)/drc | tee $(S)/density_table.txt; exit $${PIPESTATUS[0]}
 
@@ -548,8 +581,8 @@ density-bad: scripts/density_table.py
 	else cat $(S)/density_bad.log; echo "density_table stopped without a finding"; exit 1; fi
 
 # The equivalence check runs on the netlist that the checks above judged.
-ci: $(B)/placed.ok check-floorplan routed-checks
-	$(equiv_check)
+ci: $(B)/placed.ok check-floorplan routed-checks $(ECO_DESIGN)
+	$(call equiv_check,$(F)/final.v,$(B)/synth_stages,$(F)/equiv,$(if $(filter $(E),$(F)),$(ECO_FILES),$(RTL_FILES)))
 
 # POWER BY MODE
 # Sign-off's power check alone on the routed DEF, in one mode with the
@@ -565,13 +598,13 @@ POWER_WIDE          ?= $(S)/power_wide
 POWER_NARROW        ?= $(S)/power_narrow
 
 power-wide power-narrow: power-%:
-	@test -f $(B)/final.def || { echo "no routed DEF in $(B)"; exit 1; }
-	@mkdir -p $(S); $(PIN) signoff run signoff/$(TOP).toml -D flow=$(B) $(POWER_VARS_$*) -j $(THREADS) \
+	@test -f $(F)/final.def || { echo "no routed DEF in $(F)"; exit 1; }
+	@mkdir -p $(S); $(PIN) signoff run $(SIGNOFF_CONFIG) -D flow=$(F) $(POWER_VARS_$*) -j $(THREADS) \
 	  --only power --out $(S)/power_$* | tee $(S)/power_$*.txt; exit $${PIPESTATUS[0]}
 
 power-wide-window power-narrow-window: power-%-window:
-	@test -f $(B)/final.def || { echo "no routed DEF in $(B)"; exit 1; }
-	@mkdir -p $(S); $(PIN) signoff run signoff/power_window_$*.toml -D flow=$(B) $(POWER_VARS_$*) -j $(THREADS) \
+	@test -f $(F)/final.def || { echo "no routed DEF in $(F)"; exit 1; }
+	@mkdir -p $(S); $(PIN) signoff run signoff/power_window_$*$(if $(ECO_CHECKED),_eco).toml -D flow=$(F) $(POWER_VARS_$*) -j $(THREADS) \
 	  --only power --out $(S)/power_$*_window | tee $(S)/power_$*_window.txt; exit $${PIPESTATUS[0]}
 
 power-compare: scripts/power_compare.py
@@ -589,16 +622,17 @@ power-compare-bad: scripts/power_compare.py
 # Power of each clock tree and macro group in the two reports, traced in
 # the routed DEF.
 clock-power-split: scripts/clock_power_split.py
-	$(PIN) python3 scripts/clock_power_split.py $(B)/final.def wide=$(POWER_WIDE) narrow=$(POWER_NARROW)
+	$(PIN) python3 scripts/clock_power_split.py $(F)/final.def wide=$(POWER_WIDE) narrow=$(POWER_NARROW)
 
 # Core clock edges and the rate switch in RTL runs of the two workloads.
 POWER_RUNS := workload:1 narrow:2
 
-core-clock-count: tests/power/core_clock_count.sv $(DESIGN)
+core-clock-count: tests/power/core_clock_count.sv $(CHECK_DESIGN)
+	$(CHECK_SOURCES)
 	@mkdir -p $(SIM_DIR)
 	@for run in $(POWER_RUNS); do \
 	  set -- $$(echo $$run | tr : ' '); log=$(SIM_DIR)/core_clock_$$1.log; \
-	  $(PIN) $(SIM) --top dunajec_bf_tb --top core_clock_count $(RTL_FILES) tb/dunajec_bf_tb.sv $< \
+	  $(PIN) $(SIM) --top dunajec_bf_tb --top core_clock_count $(CHECK_RTL) $(CHECK_BENCH) $< \
 	    $(SIM_LIB) $(SIM_MACRO_LIB) +case=$$1 +seed=$$2 > $$log 2>&1; \
 	  grep -q '^BENCH PASS' $$log && grep -q '^COUNT core edges' $$log || { tail -20 $$log; exit 1; }; \
 	  echo "case=$$1,seed=$$2"; grep '^COUNT' $$log; \
@@ -640,17 +674,19 @@ unit-test: tests/unit/beam_unit_tb.sv $(UNIT_RTL)
 # contents scrambled when rst_core_n falls, and must pass; scrambled once
 # more in mid-run with no reset, it must fail.
 .PHONY: memory-scramble memory-scramble-bad
-SCRAMBLE_SOURCES = $(RTL_FILES) tb/dunajec_bf_tb.sv tests/scramble/memory_scramble.sv
+SCRAMBLE_SOURCES = $(CHECK_RTL) $(CHECK_BENCH) tests/scramble/memory_scramble.sv
 SCRAMBLE_RUN     = $(PIN) $(SIM) --top dunajec_bf_tb $(SCRAMBLE_SOURCES) $(SIM_LIB) $(SIM_MACRO_LIB) +case=reset_core +seed=4
 
-memory-scramble: $(DESIGN) $(SCRAMBLE_SOURCES)
+memory-scramble: $(CHECK_DESIGN) $(SCRAMBLE_SOURCES)
+	$(CHECK_SOURCES)
 	@mkdir -p $(SIM_DIR)
 	@$(SCRAMBLE_RUN) > $(SIM_DIR)/memory_scramble.log 2>&1; echo "exit $$?" >> $(SIM_DIR)/memory_scramble.log
 	@grep -E '^(BENCH|SCRAMBLE [0-9]|exit)' $(SIM_DIR)/memory_scramble.log
 	@grep -q '^BENCH PASS' $(SIM_DIR)/memory_scramble.log && grep -q '^exit 0$$' $(SIM_DIR)/memory_scramble.log \
 	  && grep -q '^SCRAMBLE [2-9] times' $(SIM_DIR)/memory_scramble.log
 
-memory-scramble-bad: $(DESIGN) $(SCRAMBLE_SOURCES)
+memory-scramble-bad: $(CHECK_DESIGN) $(SCRAMBLE_SOURCES)
+	$(CHECK_SOURCES)
 	@mkdir -p $(SIM_DIR)
 	@$(SCRAMBLE_RUN) +scramble_at_ns=40000 > $(SIM_DIR)/memory_scramble_bad.log 2>&1; echo "exit $$?" >> $(SIM_DIR)/memory_scramble_bad.log
 	@if grep -q MISMATCH $(SIM_DIR)/memory_scramble_bad.log && grep -q '^exit 1$$' $(SIM_DIR)/memory_scramble_bad.log; then \
@@ -682,9 +718,9 @@ SCAN_BAD     ?= flip
 XCHECK_BAD   ?= no_fab_reset
 
 # Chain lengths traced in the netlist, which must agree with the stitch report.
-$(SIM_DIR)/scan_lengths.txt: $(B)/final.odb tests/scan_chains.py
+$(SIM_DIR)/scan_lengths.txt: $(F)/final.odb tests/scan_chains.py
 	@mkdir -p $(@D)
-	python3 tests/scan_chains.py $(B)/final.v --report $(B)/scan_chains.txt > $@ || { rm -f $@; exit 1; }
+	python3 tests/scan_chains.py $(F)/final.v --report $(F)/scan_chains.txt > $@ || { rm -f $@; exit 1; }
 
 # run NAME, top, sources and plusargs; a good run ends in PASS NAME and
 # exit 0, and a bad one must end in FAIL NAME with exit 1
@@ -707,25 +743,27 @@ define sim_bad
 	else echo "FAIL $(1)_bad: +bad=$(5) gave no failure"; exit 1; fi
 endef
 
-SCAN_SOURCES = tests/scan_shift_tb.sv $(B)/final.v
+SCAN_SOURCES = tests/scan_shift_tb.sv $(F)/final.v
 SCAN_LENGTHS = $$(cat $(SIM_DIR)/scan_lengths.txt)
 
-scan-shift: tests/scan_shift_tb.sv $(B)/final.odb $(SIM_DIR)/scan_lengths.txt
+scan-shift: tests/scan_shift_tb.sv $(F)/final.odb $(SIM_DIR)/scan_lengths.txt
 	$(call sim_good,scan_shift,scan_shift_tb,$(SCAN_SOURCES),$(SCAN_LENGTHS))
 
-scan-shift-bad: tests/scan_shift_tb.sv $(B)/final.odb $(SIM_DIR)/scan_lengths.txt
+scan-shift-bad: tests/scan_shift_tb.sv $(F)/final.odb $(SIM_DIR)/scan_lengths.txt
 	$(call sim_bad,scan_shift,scan_shift_tb,$(SCAN_SOURCES),$(SCAN_LENGTHS),$(SCAN_BAD))
 
 # XCHECK_NETLIST names a netlist to run in place of the RTL, where no
 # X-optimism of the RTL's if statements can hide an unknown state.
 XCHECK_NAME    = reset_xcheck$(if $(XCHECK_NETLIST),_netlist)
 XCHECK_SOURCES = -G BEAMS=$(BEAMS) tests/reset_xcheck_tb.sv \
-                 $(if $(XCHECK_NETLIST),-D NETLIST $(XCHECK_NETLIST),$(RTL_FILES))
+                 $(if $(XCHECK_NETLIST),-D NETLIST $(XCHECK_NETLIST),$(CHECK_RTL))
 
-reset-xcheck: tests/reset_xcheck_tb.sv $(DESIGN) $(RTL_FILES) $(XCHECK_NETLIST)
+reset-xcheck: tests/reset_xcheck_tb.sv $(CHECK_DESIGN) $(CHECK_RTL) $(XCHECK_NETLIST)
+	$(CHECK_SOURCES)
 	$(call sim_good,$(XCHECK_NAME),reset_xcheck_tb,$(XCHECK_SOURCES))
 
-reset-xcheck-bad: tests/reset_xcheck_tb.sv $(DESIGN) $(RTL_FILES) $(XCHECK_NETLIST)
+reset-xcheck-bad: tests/reset_xcheck_tb.sv $(CHECK_DESIGN) $(CHECK_RTL) $(XCHECK_NETLIST)
+	$(CHECK_SOURCES)
 	$(call sim_bad,$(XCHECK_NAME),reset_xcheck_tb,$(XCHECK_SOURCES),,$(XCHECK_BAD))
 
 # MODE SWITCH SIMULATION
@@ -737,9 +775,9 @@ reset-xcheck-bad: tests/reset_xcheck_tb.sv $(DESIGN) $(RTL_FILES) $(XCHECK_NETLI
 .PHONY: mode-switch mode-switch-bad
 
 MODESW_DIR     := build/modesw
-MODESW_NETLIST ?= $(B)/final.v
+MODESW_NETLIST ?= $(F)/final.v
 MODESW_SEEDS   ?= 1 2 3 4
-MODESW_SOURCES := tests/mode_switch/sg13g2_slgcp_1.v tb/dunajec_bf_tb.sv tests/mode_switch/core_clock_monitor.sv
+MODESW_SOURCES  = tests/mode_switch/sg13g2_slgcp_1.v $(CHECK_BENCH) tests/mode_switch/core_clock_monitor.sv
 MODESW_BENCH   := $(MODESW_DIR)/obj/bench
 MODESW_RUN     := tests/mode_switch/run_seeds.sh $(MODESW_BENCH)
 
@@ -775,3 +813,55 @@ mode-switch-bad: $(MODESW_BENCH) tests/cases/switch16/maps.hex
 	  && grep -q 'CLOCK FAIL high phase' $(MODESW_DIR)/bad_high/seed_1.log \
 	  || { echo "mode-switch stopped without the expected finding"; exit 1; }
 	@echo "mode-switch failed on all three bad inputs, as it should"
+
+# ECO: FAULT INTERRUPT
+# Release 1.4's RTL, bench and model stay frozen; the ECO's changes are
+# patches in eco/ that apply to copies in $(E)/src. The copies' design
+# description names them and adds the patched bench's runs.
+
+$(E)/src.stamp: $(ECO_PATCHES) $(ECO_PATCHED) FORCE
+	$(call stamp,$(ECO_PATCHES) $(ECO_PATCHED),src)
+
+$(ECO_DESIGN): $(E)/src.stamp $(DESIGN) scripts/eco_design.py $(wildcard eco/bench_runs.txt)
+	@rm -rf $(E)/src && mkdir -p $(E)/src
+	@for file in $(ECO_PATCHED); do mkdir -p $(E)/src/$$(dirname $$file) && cp $$file $(E)/src/$$file; done
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(E)/src < $$patch || { rm -rf $(E)/src; exit 1; }; done
+	python3 scripts/eco_design.py $(DESIGN) --sources $(E)/src --patched $(ECO_PATCHED) \
+	  $(if $(wildcard eco/bench_runs.txt),--runs eco/bench_runs.txt) --out $@
+
+eco-sources: $(ECO_DESIGN)
+
+# The patched RTL, synthesized as the release's: sign-off's equivalence
+# check compares the ECO's netlist with it.
+ECO_FILES = $$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
+
+$(E)/synth.stamp: $(ECO_DESIGN) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) FORCE
+	$(call stamp,$(ECO_DESIGN) $(E)/src/rtl/reg_bank.sv $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT),BEAMS=$(BEAMS) $(SYNTH_DONT_USE))
+
+$(E)/synth.v: $(E)/synth.stamp
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(ECO_FILES)" SYNTH_DEFINES="" SYNTH_PARAMS="BEAMS=$(BEAMS)" \
+	SYNTH_LIBS="$(LIBERTY_FILES)" SYNTH_LEF=$(TECH_LEF) SYNTH_SDC=constraints/flow.sdc SYNTH_SDC_EXTRA= SYNTH_OUT=$(E) \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(SYNTH_RUN) > $(E)/synth.log 2>&1 || { tail -20 $(E)/synth.log; exit 1; }
+	@if grep -E $(SYNTH_FATAL) $(E)/synth.log; then echo "synthesis: a constraint matched nothing"; rm $@; exit 1; fi
+
+# The layout ECO on release 1.4's routed database: the patch's cells in
+# free sites beside their registers, the new flop on a scan chain and a
+# clock leaf, and only the touched nets routed again.
+ECO_STAGE_INPUTS := $(B)/final.def $(B)/scan_chains.txt eco/fault_irq.tcl flow/load.tcl $(SDC_FILES) $(PNR_HOOKS)
+
+$(E)/final.stamp: $(B)/final.odb FORCE
+	$(call stamp,$(ECO_STAGE_INPUTS),eco)
+
+$(E)/final.odb: $(E)/final.stamp
+	@mkdir -p $(E)
+	FLOW_DIR=$(E) STAGE=final INPUT=$(B)/final.odb $(BOTH_CORNERS) $(PNR_RUN) eco/fault_irq.tcl > $(E)/final.log 2>&1 \
+	  || { tail -30 $(E)/final.log; rm -f $@; exit 1; }
+	@if grep -E $(PNR_FATAL) $(E)/final.log; then echo "eco: a constraint or query matched nothing"; rm $@; exit 1; fi
+
+eco-layout: $(E)/final.odb
+
+# The ECO's cells and the nets whose pins changed, over the register bank
+eco-picture: $(E)/final.odb eco/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT=$(E)/final.def CHANGES=$(E)/eco_changes.txt PICTURE=$(E)/eco_cells.png \
+	  openroad -no_init -no_splash -gui eco/picture.tcl > $(E)/eco_picture.log 2>&1 \
+	  || { tail $(E)/eco_picture.log; exit 1; }
