@@ -389,3 +389,117 @@ C7 and D1 to D8, with the same finding from both in one row:
      - The specification names both netlists with the files that make them, and the
        corner, RC and derate of the measurement.
      - ``make robustness``.
+
+Review of revision 0x02
+-----------------------
+
+Revision 0x02 adds ``CTRL.FAULT_IRQ_EN``, with which the sticky fault flags raise
+``irq``. One reviewer who had no part in the change got only the requirements and the
+changed sections of the two specifications, and reported the cases E1 to E8. The
+register's place was fixed, so E2 narrowed the compatibility claim instead of moving
+the bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The rate-switch steps cleared the sticky flags last and blind, against the host
+       sequence's clear-then-reload, so a fault that set during the reload was cleared
+       unseen. With FAULT_IRQ_EN set, RESTART held irq high from the CTRL write until
+       the last step, so the handler re-entered.
+     - high
+     - One fault and rate-switch sequence in the interface specification, "Host
+       sequences": the interrupt handler writes back exactly the STATUS[4:0] bits it
+       read and reports the fault, and the main sequence reloads every beam, a reload
+       covering every fault reported before its BEAM_UPDATE write. In a rate switch the
+       main sequence makes that reload once the sample clock has changed. The
+       specification's "Rate switch" now points to it instead of listing its own steps.
+     - Not testable in the bench, which runs no host software. The sequence stands in
+       the interface specification once.
+   * - E2
+     - A 0x01 driver that writes CTRL with bit 6 set, which 0x01 ignores, enables the
+       fault interrupt on 0x02. Its handler never clears STATUS[4:0], so irq stays high
+       and the handler re-enters without end, and a CTRL read-back comparison differs.
+     - high
+     - No move of the bit, since the change request fixes FAULT_IRQ_EN at CTRL[6] and
+       the RTL may not change. The "Revisions" claim is narrowed: 0x02 with FAULT_IRQ_EN
+       at 0 behaves as 0x01 except ID[7:0], software for 0x01 that writes 0 to
+       CTRL[31:6] (as a read-modify-write does) sees no change but ID[7:0], and software
+       that writes 1 to unlisted CTRL bits must be changed before it runs on 0x02.
+     - The ahb run reads CTRL back with bit 6 set (patched bench), and ``make eco-equiv-
+       unpatched`` shows the read path's change. Software is outside the block.
+   * - E3
+     - The 8-fabric-cycle bound from the end of a rate-changing CTRL write to irq
+       depended on the clock switch latency, which no document gave, so the bound could
+       not be checked.
+     - medium
+     - The specification's "Rate switch" derives the latency from the glitch-free mux:
+       the interrupt level rises at most L = 1.5 T_old + 4 T_new after the write takes
+       effect, and irq at most ceil(L / 10 ns) fabric cycles after the write ends, 6 for
+       W to N (58.0 ns) and 5 for N to W (42.8 ns), or 4 and 3 fabric edges without
+       metastability. The interface keeps 8 fabric cycles.
+     - The bench's fault interrupt tests in the ahb run switch W to N and N to W and
+       check the rise (run eco_11).
+   * - E4
+     - The host's own Stop (ENABLE cleared with FAULT_IRQ_EN set) raised irq that no
+       sequence handled, a reload in the idle state polled BEAM_UPDATE without end, and
+       Start after a Stop found RESTART set and raised irq before any strobe.
+     - medium
+     - Start writes 0x1F to STATUS before the CTRL write that sets ENABLE. A Stop
+       sequence writes CTRL with ENABLE, IRQ_EN and FAULT_IRQ_EN at 0 and then clears
+       the flags, RESTART being set before the CTRL write ends. Beam update states that
+       update bits are taken, and reloads made, only while ENABLE is set.
+     - Not testable in the bench, which runs no host software.
+   * - E5
+     - rst_core_n alone clears CTRL and the flags and irq falls, so a host that waits on
+       irq and makes no access during the reset is never told of it and waits without
+       bound.
+     - medium
+     - The interface's rst_core_n row states that CTRL, the flags, the beam models and
+       the calibration table are lost, that the block gives no other sign of the reset,
+       and that the system that drives rst_core_n must tell the host, which then runs
+       Start again. No flag is added.
+     - The bench's core reset case of the fault interrupt tests checks that CTRL and
+       STATUS read 0 and irq falls within 6 fabric cycles. Telling the host is outside
+       the block.
+   * - E6
+     - No bound tied the rst_smp_n pin to irq, since the rise bound counted from the
+       internal flag setting.
+     - medium
+     - The interface's rst_smp_n row gives irq within 6 core and 4 fabric cycles of the
+       pin falling while running with FAULT_IRQ_EN set. The specification's reset table
+       derives it: the FIFO's core side resets at once, and through the two-flop
+       synchronizer FIFO_RESET sets at the fourth core edge (fifth if the first flop
+       goes metastable) and the interrupt level one edge later.
+     - The bench checks the FIFO reset's flag and irq from the flag's first read, not
+       from the pin; the bound from the pin rests on the derivation.
+   * - E7
+     - With FIFO_RESET set and FAULT_IRQ_EN at 0, one CTRL write that clears ENABLE and
+       sets FAULT_IRQ_EN got 4 fabric cycles from one rule and 8 from another, and the
+       4-cycle figure was stated twice.
+     - medium
+     - The irq bounds stand in one list under "Registers": 4 fabric cycles for a write
+       that changes the level as it takes effect, and 8 only for a CTRL write that is a
+       stream fault, made while no flag is set and leaving FAULT_IRQ_EN set. The
+       separate FAULT_IRQ_EN row and the figures in the CTRL.RATE and CTRL.ENABLE rows
+       are removed.
+     - The bench's ENABLE-cleared case checks 4 core and 4 fabric cycles from the
+       write's end, inside the 8 fabric cycles stated.
+   * - E8
+     - A STATUS write that clears the last flag at core cycle c, with a new flag setting
+       at c + 1, gives a one-core-cycle low pulse of the level that may show on irq, and
+       the text covered only the same-cycle case. "Exactly as 0x01" was inexact, since
+       ID[7:0] differs.
+     - low
+     - The STATUS row now allows one low pulse of irq of up to 2 fabric cycles in that
+       case, and "Revisions" says that 0x02 with FAULT_IRQ_EN at 0 behaves as 0x01
+       except ID[7:0].
+     - The bench's meet case sweeps a clearing write from 3 core edges before to 3 after
+       a FIFO reset and checks the flag on both sides; the short low pulse is allowed,
+       not provoked.

@@ -32,7 +32,7 @@ ahb_hready         in     1      fabric      bus ready
 ahb_hreadyout      out    1      fabric      slave ready
 ahb_hrdata         out    32     fabric      read data
 ahb_hresp          out    1      fabric      0 OKAY, 1 ERROR
-irq                out    1      fabric      level interrupt, map ready
+irq                out    1      fabric      level interrupt, map ready or fault
 scan_mode          in     1      static      test mode
 scan_en            in     1      scan        scan shift enable
 scan_in            in     8      scan        chain inputs
@@ -110,10 +110,10 @@ changes none of them.
 ======  ============  ====  =============================================================
 offset  name          type  fields
 ======  ============  ====  =============================================================
-0x00    ID            RO    [31:16] 0x4442, [15:8] ``BEAMS``, [7:0] version 0x01
+0x00    ID            RO    [31:16] 0x4442, [15:8] ``BEAMS``, [7:0] version 0x02
 0x04    CTRL          RW    [0] ENABLE, [1] RATE (0 W, 1 N), [2] MAP_MODE (0 maps,
                             1 dumps), [3] IRQ_EN, [5:4] NH_SEL (0 none, 1 NH10, 2 NH20,
-                            3 none). Reset 0.
+                            3 none), [6] FAULT_IRQ_EN. Reset 0.
 0x08    EPOCH_WORDS   RW    [15:0] words per epoch. Reset 40920. A write below
                             40 x BEAMS (320) stores 40 x BEAMS.
 0x0C    MAP_CFG       RW    [11:0] MAP_BLOCKS (a write of 0 stores 1), [19:16]
@@ -143,9 +143,23 @@ bits not listed read 0 and ignore writes. Where a register write and an internal
 event fall in the same core cycle, the write acts first and the event sees its
 result, except that a sticky flag set by an event stays set against a write of 1.
 
-``irq`` is ``CTRL.IRQ_EN`` and ``STATUS.MAP_READY``, taken through a synchronizer
-into a fabric register. It falls within 4 fabric cycles of the ``MAP_RELEASE`` write
-ending, and rises within 4 core and 4 fabric cycles of a map's publication.
+``irq`` is high when ``CTRL.IRQ_EN`` and ``STATUS.MAP_READY`` are both set, or when
+``CTRL.FAULT_IRQ_EN`` is set and any of the sticky flags ``STATUS[4:0]`` is set. The
+level is registered in the core domain and taken through a two-flop synchronizer into a
+fabric register. A write ends at the ``clk_fab`` edge at which ``ahb_hreadyout`` is
+sampled high. With the core periods of 6.109 ns (W) and 12.218 ns (N) and the 10 ns
+fabric period, ``irq`` follows:
+
+* a map's publication, or a flag setting while ``FAULT_IRQ_EN`` is set, within 4 core
+  and 4 fabric cycles;
+* a write that changes the level as it takes effect, within 4 fabric cycles of its end.
+  Such writes are ``MAP_RELEASE``, a ``STATUS`` write that clears the last set flag,
+  and a ``CTRL`` write that changes ``IRQ_EN`` or ``FAULT_IRQ_EN``;
+* a ``CTRL`` write that is a stream fault (``RATE`` changed, or ``ENABLE`` cleared,
+  while running), made while no flag is set and leaving ``FAULT_IRQ_EN`` set, within
+  8 fabric cycles of its end. Its ``RESTART`` flag sets two core cycles after the
+  write takes effect, and for a rate change only once the core clock has switched
+  (specification, "Rate switch").
 
 Requests that meet
 ------------------
@@ -178,17 +192,29 @@ CTRL.ENABLE cleared                         Stream fault, then the idle state.
 BEAM_UPDATE written during a weight pass    Bits that the pass has already taken are
                                             cleared. A bit set after the pass began waits
                                             for the next pass.
-STATUS write 1 to clear at the cycle a      The flag stays set (the new event wins).
-flag sets
+STATUS write 1 to clear at the cycle a      In the same cycle the flag stays set (the new
+flag sets, or one cycle before              event wins), and with FAULT_IRQ_EN set irq
+                                            stays high or rises. When the write clears the
+                                            last set flag one core cycle before a new flag
+                                            sets, irq may fall once for up to 2 fabric
+                                            cycles.
 Two AHB transfers back to back              The second waits until the first has ended.
                                             Order is kept.
 rst_core_n alone in mid-traffic             See the specification's reset table. AHB
                                             accesses to core resources end with ERROR until
                                             the release reaches the fabric, then complete
-                                            normally.
-rst_smp_n alone in mid-traffic              Stream fault. After the release, the first
-                                            strobe that follows the refilled FIFO starts
-                                            the stream again.
+                                            normally. CTRL, the flags, the beam models
+                                            and the calibration table are lost, and irq
+                                            falls within 6 fabric cycles of the pin
+                                            falling. The block gives the host no other
+                                            sign of the reset, so the system that drives
+                                            rst_core_n must tell the host, which then
+                                            runs Start again.
+rst_smp_n alone in mid-traffic              Stream fault while running. With
+                                            FAULT_IRQ_EN set, irq rises within 6 core and
+                                            4 fabric cycles of the pin falling. After the
+                                            release, the first strobe that follows the
+                                            refilled FIFO starts the stream again.
 rst_fab_n alone in mid-traffic              An access in progress is abandoned, and a write
                                             in flight may or may not take effect. The core
                                             completes a handshake already started and keeps
@@ -197,6 +223,9 @@ rst_fab_n alone in mid-traffic              An access in progress is abandoned, 
                                             that starts before then, even in the first
                                             cycle after the pin rises, is held with wait
                                             states and completes normally afterwards.
+                                            irq is low during the reset, and if the level
+                                            is still high it returns within 8 fabric
+                                            cycles of the pin rising.
                                             clk_fab must run while rst_fab_n is low.
 Register access pending at rst_core_n       Ends with ERROR. It is not carried out after
                                             the release.
@@ -231,19 +260,62 @@ notes.
 Host sequences
 --------------
 
-Start: write the calibration table and the beam models, set ``EPOCH_WORDS`` for the
-rate, ``MAP_CFG`` and ``CTRL`` with ``ENABLE``, then write every beam's update bit.
+Start, after a core reset or a Stop: write the calibration table and the beam models,
+set ``EPOCH_WORDS`` for the rate and ``MAP_CFG``, and write 0x1F to ``STATUS`` to clear
+the sticky flags. Then write ``CTRL`` with ``ENABLE`` (and ``IRQ_EN`` and
+``FAULT_IRQ_EN`` for a host that waits on ``irq``), and write every beam's update bit.
 The first strobe starts a weight pass, which takes the update bits, and the loads
 apply at the second strobe. The epoch that opens there is the first accepted one, and
 the first map starts with it.
 
+Stop: write ``CTRL`` with ``ENABLE``, ``IRQ_EN`` and ``FAULT_IRQ_EN`` at 0, then write
+0x1F to ``STATUS``. Clearing ``ENABLE`` while running sets ``RESTART`` before the
+``CTRL`` write ends, so the second write clears it.
+
 Beam update: write the beam's four model words, then ``LOAD_AT`` (a strobe number at
 least two past ``EPOCH_COUNT``, or 0 for as soon as possible), then its update bit.
 Poll ``BEAM_UPDATE`` until the bit clears. The load applies at the strobe that
-``LOAD_EPOCH`` gives afterwards.
+``LOAD_EPOCH`` gives afterwards. Update bits are taken only while ``ENABLE`` is set, so
+beam updates and reloads are made only then.
 
-After any stream fault or a rate switch: reload every beam as above and clear the
-sticky flags.
+Interrupt: on ``irq``, read ``STATUS``. If any of ``STATUS[4:0]`` is set, write those
+bits back to ``STATUS``, which clears exactly the flags that were read, and report the
+fault to the main sequence. If ``MAP_READY`` is set, read ``MAP_VALID``, read the
+readout region for the valid beams, and write ``MAP_RELEASE``. A host that does not
+wait on ``irq`` polls ``STATUS`` and does the same.
 
-Map readout: on ``irq``, read ``STATUS`` and ``MAP_VALID``, read the readout region
-for the valid beams, and write ``MAP_RELEASE``.
+Fault: a stream fault clears every beam's alignment, so no epoch is accepted and no
+map is published until every beam is loaded again. After a fault reported while
+``ENABLE`` is set, the main sequence reloads every beam as in Beam update, with one
+``BEAM_UPDATE`` write. A reload covers every fault reported before that write, and a
+fault reported later calls for another reload.
+
+Rate switch: write ``CTRL`` with the new ``RATE`` and ``ENABLE`` kept set, and
+``EPOCH_WORDS`` for the new rate (40,920 in W, 20,460 in N). Have the front end change
+its sample clock. Words that arrive meanwhile are dropped while the core restarts. Then
+write the beam models for the new code (``R1``, ``R2``, ``R2init``, steps) and reload
+every beam. The switch is a stream fault while running. The interrupt handler only
+clears its flags, and this reload, made once the sample clock has changed, is the one
+that the fault calls for. The first accepted map holds only epochs after the loads.
+
+Revisions
+---------
+
+Software tells the revisions apart by ``ID[7:0]``.
+
+=======  ===========================================================================
+version  change
+=======  ===========================================================================
+0x01     First release. ``irq`` is ``IRQ_EN`` and ``MAP_READY`` only.
+0x02     Adds ``CTRL.FAULT_IRQ_EN``, with which the sticky fault flags raise ``irq``.
+=======  ===========================================================================
+
+Version 0x01 gives no interrupt for a stream fault, so a host that waits on ``irq``
+alone waits without bound after a fault unless it polls ``STATUS``. With
+``FAULT_IRQ_EN`` at 0, version 0x02 behaves as 0x01 except ``ID[7:0]``. Software
+written for 0x01 that writes 0 to ``CTRL[31:6]``, as a read-modify-write of ``CTRL``
+does because 0x01 reads bit 6 as 0, sees no change but ``ID[7:0]``. Software that
+writes 1 to unlisted ``CTRL`` bits must be changed before it runs on 0x02, since it
+would set ``FAULT_IRQ_EN`` without clearing the flags. In 0x01 ``CTRL[6]`` reads 0 and
+ignores writes, so software that serves both can set ``FAULT_IRQ_EN`` on either, but
+must poll ``STATUS`` on 0x01.

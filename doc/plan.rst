@@ -318,6 +318,11 @@ are kept. A fault cannot restore the code, secondary-code and carrier phases, si
 words may have been lost, so integration resumes only for beams that the host loads
 again. The host therefore reloads every beam after a fault.
 
+Until that reload no epoch is accepted and no map is published, so a host that waits
+on the map interrupt alone would wait without bound. With ``CTRL.FAULT_IRQ_EN`` set, a
+sticky fault flag holds ``irq`` high until the host clears it. Version 0x01 of the
+block lacks this bit, and its host must poll ``STATUS`` to see a fault.
+
 Maps
 ----
 
@@ -449,31 +454,63 @@ through its own synchronizer.
 reset alone                  outcome
 ===========================  =========================================================
 ``rst_core_n``               Core registers return to their reset values (rate W,
-                             disabled) and the core-clocked macro contents become
-                             undefined. The FIFO is emptied. AHB accesses to core
-                             resources end with ERROR until the release has reached
-                             the fabric side.
+                             disabled, both interrupt enables and the sticky flags
+                             clear), so ``irq`` falls. The core-clocked macro contents
+                             become undefined and the FIFO is emptied. AHB accesses to
+                             core resources end with ERROR until the release has
+                             reached the fabric side.
 ``rst_smp_n``                The capture registers and the FIFO are emptied. The core
                              sees a FIFO reset, which is a stream fault, and restarts
-                             reading after the release.
+                             reading after the release. The FIFO's core side is reset
+                             at once, and the core sees the reset through a two-flop
+                             synchronizer, so while running ``FIFO_RESET`` sets at the
+                             fourth core edge after the pin falls (the fifth if the
+                             first flop goes metastable) and the interrupt level one
+                             edge later.
 ``rst_fab_n``                The AHB slave and ``irq`` return to idle. The core keeps
-                             its configuration, its rate and its maps, and runs on.
-                             ``irq`` rises again after the release if a map is ready.
+                             its configuration, its rate, its flags and its maps, and
+                             runs on. ``irq`` rises again after the release if its
+                             level is still high (a map ready, or a flag set with
+                             ``FAULT_IRQ_EN``).
 ===========================  =========================================================
 
 Rate switch
 ~~~~~~~~~~~
 
 A write that changes ``CTRL.RATE`` switches the core clock through the glitch-free mux
-and is a stream fault. The host sequence is:
+and, while running, is a stream fault. The host's steps are in the interface
+specification, "Host sequences".
 
-#. Write ``CTRL`` with the new ``RATE`` (and ``ENABLE`` kept high), and
-   ``EPOCH_WORDS`` for the new rate (40,920 in W, 20,460 in N).
-#. Have the front end change its sample clock to the new rate. Words that arrive
-   between the two steps are dropped while the core restarts.
-#. Write the beam models for the new code (``R1``, ``R2``, ``R2init``, steps) and set
-   every beam's update bit.
-#. Clear the sticky flags. The first accepted map holds only epochs after the loads.
+The mux hands over in two steps. The old side's first flop takes the new select at the
+old clock's next rising edge, and its second flop drops the enable at the falling edge
+after it. The core therefore gets one more edge of the old clock, 1 old cycle after the
+write takes effect, and none after 1.5 old cycles. The new side's first flop then takes
+its request at its next rising edge, at most 1 new cycle later (2 if the flop goes
+metastable), and the enable rises at the falling edge after it, so the first edge of the
+new clock comes at most 1.5 old and 3 new cycles after the write takes effect.
+
+The core registers the fault at the last edge of the old clock, ``RESTART`` sets at the
+first edge of the new clock, and the interrupt level at the second. The level thus
+rises at most ``L = 1.5 T_old + 4 T_new`` after the write takes effect, which is the
+core edge that also raises the write's acknowledge. Both cross to the fabric through
+two-flop synchronizers and a register, and the write ends one fabric edge after that
+register, so ``irq`` rises at most ``ceil(L / 10 ns)`` fabric cycles after the write
+ends:
+
+==========  ==========  ==========  ========  =====
+switch      T_old       T_new       L         bound
+==========  ==========  ==========  ========  =====
+W to N      6.109 ns    12.218 ns   58.0 ns   6
+N to W      12.218 ns   6.109 ns    42.8 ns   5
+==========  ==========  ==========  ========  =====
+
+Without metastability (as in a simulation with zero delays) the mux takes one new cycle
+less and the interrupt's synchronizer one edge less, which gives at most 4 fabric edges
+from W to N and 3 from N to W. The acknowledge and the level come from the same clock
+tree, so its insertion cancels, except that the N path is 0.55 ns longer, which changes
+neither bound. A write that clears ``ENABLE`` without a rate change has no switch, so
+``L`` is 3 core cycles (36.7 ns in N) and the bound 4. The interface specification
+gives 8 fabric cycles for both, which leaves at least 2 cycles of margin.
 
 Floorplan
 ---------
