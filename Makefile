@@ -12,6 +12,8 @@ ECO_PATCHES := eco/reg_bank.patch $(wildcard eco/dunajec_bf_tb.patch eco/dunajec
 ECO_PATCHED := rtl/reg_bank.sv $(if $(wildcard eco/dunajec_bf_tb.patch),tb/dunajec_bf_tb.sv) \
                $(if $(wildcard eco/dunajec_model.patch),model/dunajec_model.py)
 ECO_DESIGN  := $(E)/design.json
+# the model's tests and case writer go with its copy
+ECO_COPIED  := $(ECO_PATCHED) $(if $(wildcard eco/dunajec_model.patch),model/test_model.py model/make_cases.py)
 S     := build/signoff
 
 # KIT AND PLATFORM VIEWS
@@ -519,7 +521,7 @@ clock-table-bad: $(CLOCK_DB) scripts/clock_insertion.tcl scripts/clock_table.py
 MODES := wide narrow shift capture
 
 routed-checks: $(foreach mode,$(MODES),$(F)/routed_$(mode).txt) scripts/check_routed.py
-	python3 scripts/check_routed.py $(F) $(MODES)
+	python3 scripts/check_routed.py $(F) $(SIGNOFF_CONFIG) $(MODES)
 
 # EQUIVALENCE
 # A routed netlist against the RTL, scan held off and the scan outputs left
@@ -528,7 +530,7 @@ routed-checks: $(foreach mode,$(MODES),$(F)/routed_$(mode).txt) scripts/check_ro
 # copy.
 define equiv_check
 	EQUIV_TOP=$(TOP) EQUIV_LIBS="$(LIBERTY_FILES)" EQUIV_PARAMS="BEAMS=$(BEAMS)" \
-	EQUIV_CLOCKS="clk_core clk_smp clk_fab clk_scan" EQUIV_HOLD="scan_en=0 scan_mode=0" EQUIV_REMOVE="scan_out" \
+	EQUIV_CLOCKS="clk_core clk_smp clk_fab clk_scan" EQUIV_HOLD="scan_en=0 scan_mode=0 $(6)" EQUIV_REMOVE="scan_out $(5)" \
 	  $(EQUIV_RUN) $(1) $(2) $(3) $(4)
 endef
 
@@ -537,6 +539,28 @@ equiv: $(B)/final.odb
 
 eco-equiv: $(E)/final.odb $(ECO_DESIGN)
 	$(call equiv_check,$(E)/final.v,$(B)/synth_stages,$(E)/equiv,$(ECO_FILES))
+
+# The same proof against the release RTL must fail at the points that the
+# patch changes: irq through the new register and, with irq taken off, the
+# version bits of ID. Each run must stop at its output with those registers
+# and no other. Bit 6 of CTRL is not reached: with the registers free at
+# power-up, the ID read stays possible whatever inputs are held.
+UNPATCHED_IGNORE := --ignore 'scan_lockup_*'
+IRQ_CHAIN        := 'u_reg_bank.irq_level$$_DFF_PN0_' 'u_ahb_slave.u_irq_sync.stage1$$_DFF_PN0_' \
+                    'u_ahb_slave.u_irq_sync.stage2$$_DFF_PN0_' 'u_ahb_slave.irq$$_DFF_PN0_'
+
+# unpatched_run name, ports taken off, inputs held, expected findings
+define unpatched_run
+	@if $(call equiv_check,$(E)/final.v,$(B)/synth_stages,$(E)/unpatched_$(1),$(RTL_FILES),$(2),$(3)) \
+	  > $(E)/unpatched_$(1).log 2>&1; then echo "FAIL eco-equiv-unpatched: $(1) proved equal"; exit 1; fi
+	python3 scripts/equiv_points.py $(E)/unpatched_$(1) $(UNPATCHED_IGNORE) $(4)
+endef
+
+eco-equiv-unpatched: $(E)/final.odb scripts/equiv_points.py
+	$(call unpatched_run,irq,,,--output irq --unmatched 'u_reg_bank.fault_irq_en$$_DFFE_PN0P_')
+	$(call unpatched_run,id,irq,,--output 'ahb_hrdata[0]' \
+	  --points 'u_reg_bank.read_data[0]$$_DFFE_PN0P_' 'u_reg_bank.read_data[1]$$_DFFE_PN0P_' \
+	  --unmatched 'u_reg_bank.fault_irq_en$$_DFFE_PN0P_' $(IRQ_CHAIN))
 
 # SIGN-OFF AND CI
 # The whole sign-off command, then the project's own checks of the routed
@@ -819,12 +843,12 @@ mode-switch-bad: $(MODESW_BENCH) tests/cases/switch16/maps.hex
 # patches in eco/ that apply to copies in $(E)/src. The copies' design
 # description names them and adds the patched bench's runs.
 
-$(E)/src.stamp: $(ECO_PATCHES) $(ECO_PATCHED) FORCE
-	$(call stamp,$(ECO_PATCHES) $(ECO_PATCHED),src)
+$(E)/src.stamp: $(ECO_PATCHES) $(ECO_COPIED) FORCE
+	$(call stamp,$(ECO_PATCHES) $(ECO_COPIED),src)
 
 $(ECO_DESIGN): $(E)/src.stamp $(DESIGN) scripts/eco_design.py $(wildcard eco/bench_runs.txt)
 	@rm -rf $(E)/src && mkdir -p $(E)/src
-	@for file in $(ECO_PATCHED); do mkdir -p $(E)/src/$$(dirname $$file) && cp $$file $(E)/src/$$file; done
+	@for file in $(ECO_COPIED); do mkdir -p $(E)/src/$$(dirname $$file) && cp $$file $(E)/src/$$file; done
 	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(E)/src < $$patch || { rm -rf $(E)/src; exit 1; }; done
 	python3 scripts/eco_design.py $(DESIGN) --sources $(E)/src --patched $(ECO_PATCHED) \
 	  $(if $(wildcard eco/bench_runs.txt),--runs eco/bench_runs.txt) --out $@

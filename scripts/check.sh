@@ -76,6 +76,7 @@ own_checks() {
   listed_step reset-xcheck-netlist reset_xcheck_netlist make reset-xcheck XCHECK_NETLIST=build/eco/final.v
   step mode-switch make mode-switch
   step mode-switch-bad make mode-switch-bad
+  step eco-equiv-unpatched make eco-equiv-unpatched
 }
 
 if [ "${1:-}" = own ]; then

@@ -7,7 +7,21 @@ import tomllib
 
 flow = pathlib.Path(sys.argv[1])
 modes = sys.argv[2:]
-name = "dunajec_bf"
+config = pathlib.Path("signoff/dunajec_bf.toml")
+if modes and modes[0].endswith(".toml"):
+    config = pathlib.Path(modes.pop(0))
+name = config.stem
+
+
+# A configuration with the files it includes
+def config_tables(path):
+    table = tomllib.loads(path.read_text())
+    tables = [table]
+    included = table.get("include", [])
+    for child in [included] if isinstance(included, str) else included:
+        tables += config_tables(pathlib.Path(child))
+    return tables
+
 
 # OPEN ITEMS
 # Router markers, opens and negative slack fail unless signoff/pending lists
@@ -51,9 +65,10 @@ for mode in modes:
 # the flow judge what is left unconstrained. Inputs that nothing reads, which
 # the sign-off configuration allows, are no endpoint of any path.
 unread = []
-for entry in tomllib.loads(pathlib.Path(f"signoff/{name}.toml").read_text()).get("allow", []):
-    if entry["what"] == "unread_input":
-        unread += entry["names"]
+for table in config_tables(config):
+    for entry in table.get("allow", []):
+        if entry["what"] == "unread_input":
+            unread += entry["names"]
 setup_check = (flow / "final_check_setup.rpt").read_text()
 for warning in re.finditer(r"^Warning: There (?:is|are) (\d+) (unconstrained endpoints?|unclocked register[^.]*)\.\n((?:  .*\n)*)",
                            setup_check, re.M):
