@@ -850,6 +850,7 @@ $(ECO_DESIGN): $(E)/src.stamp $(DESIGN) scripts/eco_design.py $(wildcard eco/ben
 	@rm -rf $(E)/src && mkdir -p $(E)/src
 	@for file in $(ECO_COPIED); do mkdir -p $(E)/src/$$(dirname $$file) && cp $$file $(E)/src/$$file; done
 	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(E)/src < $$patch || { rm -rf $(E)/src; exit 1; }; done
+	@ln -s $(CURDIR)/tests $(E)/src/tests
 	python3 scripts/eco_design.py $(DESIGN) --sources $(E)/src --patched $(ECO_PATCHED) \
 	  $(if $(wildcard eco/bench_runs.txt),--runs eco/bench_runs.txt) --out $@
 

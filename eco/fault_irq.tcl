@@ -137,13 +137,55 @@ touch $ctrl_write
 puts "eco: CTRL write select [$ctrl_write getName]"
 
 # FAULT_IRQ_EN
-# A scan flop on IRQ_EN's clock leaf, reset and scan enable
+# A scan flop on IRQ_EN's clock leaf. Its reset and scan enable come from
+# the register bank's flop nearest to IRQ_EN whose net has room under the
+# cells' fanout limit of 8.
+set fanout_limit 8
+proc loads_of {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc net_with_room {pin} {
+  lassign [$::irq_en getLocation] x0 y0
+  set best ""
+  foreach inst [$::block getInsts] {
+    if {![string match u_reg_bank.* [$inst getName]] || ![string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [pin_net $inst $pin]
+    if {[loads_of $net] >= $::fanout_limit} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no $pin net of the register bank has room"
+  }
+  return [lindex $best 1]
+}
+
+set leaf [pin_net $irq_en CLK]
+if {[loads_of $leaf] >= $fanout_limit} {
+  error "eco: IRQ_EN's clock leaf [$leaf getName] is full"
+}
+set reset [net_with_room RESET_B]
+set scan_enable [net_with_room SCE]
+puts "eco: clock leaf [$leaf getName], reset [$reset getName], scan enable [$scan_enable getName]"
 set fault_irq_en [add_net "u_reg_bank.fault_irq_en"]
 set fault_irq_en_d [add_net eco_fault_irq_en_d]
 add_cell sg13g2_mux2_1 eco_cell_fault_irq_en_mux [list A0 $fault_irq_en A1 $wdata6 S $ctrl_write X $fault_irq_en_d]
 set flop [add_cell sg13g2_sdfrbpq_1 "u_reg_bank.fault_irq_en\$_DFFE_PN0P_" [list \
-  CLK [pin_net $irq_en CLK] RESET_B [pin_net $irq_en RESET_B] SCE [pin_net $irq_en SCE] \
-  D $fault_irq_en_d Q $fault_irq_en]]
+  CLK $leaf RESET_B $reset SCE $scan_enable D $fault_irq_en_d Q $fault_irq_en]]
 
 # REGISTER READS
 # read_data loads ID or CTRL in the ACCESS state of a register read
