@@ -84,6 +84,7 @@ if [ "${1:-}" = own ]; then
 else
   step eco-sources make eco-sources
   step model python3 -m pytest -q model/test_model.py
+  step model-eco python3 -m pytest -q build/eco/src/model/test_model.py
   step clock-reset make clock-reset-test
   step unit-bench make unit-test
   step mutant-answers make mutant-answers
