@@ -8,12 +8,14 @@ B     ?= build/flow
 # the routed database that the checks, views and sign-off take: the ECO's
 E     := build/eco
 F     ?= $(E)
-ECO_PATCHES := eco/reg_bank.patch $(wildcard eco/dunajec_bf_tb.patch eco/dunajec_model.patch)
+ECO_PATCHES := eco/reg_bank.patch $(wildcard eco/dunajec_bf_tb.patch eco/dunajec_model.patch eco/reset_xcheck_tb.patch)
 ECO_PATCHED := rtl/reg_bank.sv $(if $(wildcard eco/dunajec_bf_tb.patch),tb/dunajec_bf_tb.sv) \
                $(if $(wildcard eco/dunajec_model.patch),model/dunajec_model.py)
 ECO_DESIGN  := $(E)/design.json
-# the model's tests and case writer go with its copy
-ECO_COPIED  := $(ECO_PATCHED) $(if $(wildcard eco/dunajec_model.patch),model/test_model.py model/make_cases.py)
+# the model's tests and case writer go with its copy, and the own checks'
+# benches that read the version with the design
+ECO_TESTS   := $(if $(wildcard eco/reset_xcheck_tb.patch),tests/reset_xcheck_tb.sv)
+ECO_COPIED  := $(ECO_PATCHED) $(ECO_TESTS) $(if $(wildcard eco/dunajec_model.patch),model/test_model.py model/make_cases.py)
 S     := build/signoff
 
 # KIT AND PLATFORM VIEWS
@@ -779,14 +781,15 @@ scan-shift-bad: tests/scan_shift_tb.sv $(F)/final.odb $(SIM_DIR)/scan_lengths.tx
 # XCHECK_NETLIST names a netlist to run in place of the RTL, where no
 # X-optimism of the RTL's if statements can hide an unknown state.
 XCHECK_NAME    = reset_xcheck$(if $(XCHECK_NETLIST),_netlist)
-XCHECK_SOURCES = -G BEAMS=$(BEAMS) tests/reset_xcheck_tb.sv \
+XCHECK_TB      = $(if $(and $(ECO_CHECKED),$(ECO_TESTS)),$(E)/src/tests/reset_xcheck_tb.sv,tests/reset_xcheck_tb.sv)
+XCHECK_SOURCES = -G BEAMS=$(BEAMS) $(XCHECK_TB) \
                  $(if $(XCHECK_NETLIST),-D NETLIST $(XCHECK_NETLIST),$(CHECK_RTL))
 
-reset-xcheck: tests/reset_xcheck_tb.sv $(CHECK_DESIGN) $(CHECK_RTL) $(XCHECK_NETLIST)
+reset-xcheck: $(XCHECK_TB) $(CHECK_DESIGN) $(CHECK_RTL) $(XCHECK_NETLIST)
 	$(CHECK_SOURCES)
 	$(call sim_good,$(XCHECK_NAME),reset_xcheck_tb,$(XCHECK_SOURCES))
 
-reset-xcheck-bad: tests/reset_xcheck_tb.sv $(CHECK_DESIGN) $(CHECK_RTL) $(XCHECK_NETLIST)
+reset-xcheck-bad: $(XCHECK_TB) $(CHECK_DESIGN) $(CHECK_RTL) $(XCHECK_NETLIST)
 	$(CHECK_SOURCES)
 	$(call sim_bad,$(XCHECK_NAME),reset_xcheck_tb,$(XCHECK_SOURCES),,$(XCHECK_BAD))
 
@@ -850,7 +853,7 @@ $(ECO_DESIGN): $(E)/src.stamp $(DESIGN) scripts/eco_design.py $(wildcard eco/ben
 	@rm -rf $(E)/src && mkdir -p $(E)/src
 	@for file in $(ECO_COPIED); do mkdir -p $(E)/src/$$(dirname $$file) && cp $$file $(E)/src/$$file; done
 	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(E)/src < $$patch || { rm -rf $(E)/src; exit 1; }; done
-	@ln -s $(CURDIR)/tests $(E)/src/tests
+	@mkdir -p $(E)/src/tests && ln -s $(CURDIR)/tests/cases $(E)/src/tests/cases
 	python3 scripts/eco_design.py $(DESIGN) --sources $(E)/src --patched $(ECO_PATCHED) \
 	  $(if $(wildcard eco/bench_runs.txt),--runs eco/bench_runs.txt) --out $@
 
