@@ -9,10 +9,37 @@ notes give what the chip around it needs for its floorplan, timing and test. The
 and registers are in the interface specification, and the function in the
 specification.
 
-Figures come from the routed database of run route_10, the signed-off run of release
-1.4, unless a table names another run. Its placement is run route_8's byte for byte
-(only the clock tree stage and the stages after it changed), so the tables of placed
-figures that name run route_8 hold for it unchanged.
+The block delivered is revision 0x02 (release 1.5): release 1.4's routed database
+with one functional ECO, run eco_11, which adds ``CTRL.FAULT_IRQ_EN`` (section
+"Revision 0x02" below). Figures come from the routed database of run route_10, the
+signed-off run of release 1.4, unless a table names another run. The ECO moved no
+cell and rerouted 44 of the 123,216 nets next to its 13 cells, so the placed, clock
+and supply figures of run route_10 hold for revision 0x02 within the limits that
+section gives. Run route_10's placement is run route_8's byte for byte (only the
+clock tree stage and the stages after it changed), so the tables of placed figures
+that name run route_8 hold for it unchanged.
+
+Revision 0x02
+-------------
+
+Revision 0x02 adds ``CTRL[6]`` ``FAULT_IRQ_EN`` (read-write, reset 0). With it set, any
+of the sticky fault flags ``STATUS[4:0]`` holds ``irq`` high, so a host that waits on
+the interrupt learns of a stream fault, after which no map is published until it
+reloads every beam. ``ID[7:0]`` reads 0x02. With ``FAULT_IRQ_EN`` at 0 the block
+behaves as revision 0x01 except ``ID[7:0]``. The bit, the bounds of ``irq`` and the
+host sequences are in the interface specification ("Registers", "Requests that meet",
+"Host sequences" and "Revisions").
+
+In the views:
+
+- LEF abstract and pin order: unchanged, byte for byte (views/).
+- Netlists: 13 more cells (one scan flop and 12 gates in the register bank) and 13
+  more nets. The new flop is the 3,735th of chain 7, between ``u_reg_bank.irq_en`` and
+  ``u_weight_gen.load_target[0]``, so the chains hold 29,878 flops.
+- GDS and SPEF: the new cells in free sites beside the registers they feed, and the
+  wires of the 44 rerouted nets. No wire of the core clock distribution moved.
+- Liberty models and SDCs: written again from the ECO's database. The port budgets
+  and clocks are unchanged (run eco_11 gives the slack and insertion).
 
 Views
 -----
@@ -517,12 +544,15 @@ so the host writes the calibration table and every beam model again.
 
 A rate switch keeps ``clk_core`` running at 163.68 MHz:
 
-#. The host writes ``CTRL.RATE`` and ``EPOCH_WORDS`` for the new rate.
+#. The host writes ``CTRL.RATE`` and ``EPOCH_WORDS`` for the new rate. With
+   ``CTRL.FAULT_IRQ_EN`` set, this write raises ``irq``, since a rate switch while
+   running is a stream fault.
 #. The front end changes ``clk_smp`` to the new rate.
-#. The host reloads every beam and clears the sticky flags.
+#. The host clears the sticky flags that it read and reloads every beam.
 
-The block switches its core clock at any phase through a glitch-free mux. The steps
-and their reasons are in the specification, section "Rate switch".
+The block switches its core clock at any phase through a glitch-free mux. The host's
+steps are in the interface specification, section "Host sequences", and the switch's
+timing in the specification, section "Rate switch".
 
 Test mode
 ---------
@@ -542,10 +572,11 @@ stay static during a test. To leave test mode, hold ``rst_core_n`` low, lower
 Chains
 ~~~~~~
 
-The eight chains hold 29,877 scan flops, stitched by location. Their lengths are
+The eight chains hold 29,878 scan flops, stitched by location. Their lengths are
 those of the stitch report of run route_8 (the same as run route_6's, since the
-clock tree stage comes after the stitch), which a trace of the netlist from each
-``scan_out`` back to its ``scan_in`` (tests/scan_chains.py) confirms:
+clock tree stage comes after the stitch), with the ECO's flop added to chain 7 (run
+eco_11), which a trace of the netlist from each ``scan_out`` back to its ``scan_in``
+(tests/scan_chains.py) confirms:
 
 ======  ======  ===================================================
 chain   length  trees, in shift order
@@ -553,7 +584,7 @@ chain   length  trees, in shift order
 0       3735    sample, lockup latch ``scan_lockup_0``, core
 1 to 4  3735    core
 5, 6    3734    core
-7       3734    core, lockup latch ``scan_lockup_1``, fabric
+7       3735    core, lockup latch ``scan_lockup_1``, fabric
 ======  ======  ===================================================
 
 Each lockup latch (``sg13g2_dllrq_1``) is open while the launching tree's clock is low

@@ -34,5 +34,5 @@ set left [expr {max(0, [tcl::mathfunc::min {*}$xs] - $margin)}]
 set bottom [expr {max(0, [tcl::mathfunc::min {*}$ys] - $margin)}]
 set right [expr {[tcl::mathfunc::max {*}$xs] + $margin}]
 set top [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
-save_image -area [list $left $bottom $right $top] -width 800 $::env(PICTURE)
+save_image -area [list $left $bottom $right $top] -width 600 $::env(PICTURE)
 exit
