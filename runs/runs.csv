@@ -25,3 +25,5 @@ trial_10d,clock tree trial routed and extracted: as 10c with the distribution at
 robust_9a,robustness build: release flow on trial 9a's netlist (make robustness; core_n 2.829 ns; core_w 2.277; skew 0.332),,,,,,,cdf7772
 robust_spares,robustness build: release flow with 64 spare flops and 64 spare NAND2 (make robustness; core_n 2.807 ns; core_w 2.258; skew 0.229),,,,,,,cdf7772
 route_10,detailed route and sign-off in four modes with the extra DRC rules (fixed core clock distribution; core_n 2.811 ns),0.170,0.000,0.067,30,0,2892841,cdf7772
+eco_11a,functional ECO first layout: the new flop on IRQ_EN's reset net; sign-off's electrical check failed (rebuffer17159 drove 9 pins against the fanout limit of 8),,,,,0,,9302127
+eco_11,functional ECO on route_10's routed database (revision 0x02: CTRL.FAULT_IRQ_EN; 13 cells added; 0 moved; 44 nets rerouted) and sign-off in four modes with the extra DRC rules (equiv undecided on 258 product registers; 30 checks passed),0.170,0.000,0.067,,0,2893043,2a06e43

@@ -15,3 +15,19 @@ dunajec_bf,setup_slack_ns,0.169715
 dunajec_bf,synth_cells,90867
 dunajec_bf,timed_endpoints,365957
 dunajec_bf,wire_length_um,5.98044e+06
+dunajec_bf_eco,bench_cycles_per_word,4
+dunajec_bf_eco,bench_lag_updates_per_word,256
+dunajec_bf_eco,cell_area_um2,2.89304e+06
+dunajec_bf_eco,core_area_um2,5.37701e+06
+dunajec_bf_eco,die_area_um2,5.66232e+06
+dunajec_bf_eco,excepted_endpoints,54884
+dunajec_bf_eco,exceptions,48
+dunajec_bf_eco,hold_slack_ns,0.066874
+dunajec_bf_eco,max_delays_ns,6
+dunajec_bf_eco,multicycles,3
+dunajec_bf_eco,period_ns,6.109
+dunajec_bf_eco,power_mw,231.111
+dunajec_bf_eco,setup_slack_ns,0.169715
+dunajec_bf_eco,synth_cells,90878
+dunajec_bf_eco,timed_endpoints,365969
+dunajec_bf_eco,wire_length_um,5.98157e+06
