@@ -32,6 +32,17 @@ for byte. Changes from release 1.4:
   ``irq``, the requests that meet and one host sequence for faults; a review of the
   changed sections added the cases E1 to E8 to the review table.
 
+``make signoff SIGNOFF_FLAGS="--record -j 8"`` from a clean clone of commit 2a06e43,
+with build/ empty, rebuilt run route_10's final DEF byte for byte, applied the ECO and
+ended **SIGNOFF FAIL**: 30 checks passed, the frozen check judged and the kit's extra
+DRC rules run, and the equiv check left 258 product registers of the beam units
+undecided against the synthesis of the patched RTL, which built those multipliers in
+another structure. The item stands in signoff/pending as a ``tool:`` row; the
+project's proof of the ECO's netlist against the patched RTL passes, and so does
+sign-off's rtl check. Release 1.5 is therefore not signed off, and ``make release``
+was not run. Setup, hold, insertion, skew and power are release 1.4's to the figure
+shown (runs/eco_11.rst).
+
 Release 1.4
 -----------
 
