@@ -63,7 +63,7 @@ check (equiv, below); every other check passed.
 | size | about 110,000 cells | 90,878 synthesized from the patched RTL, 125,636 placed and routed (release 1.4's 125,623 and the ECO's 13; 2,708 copies of clock gates) | sign-off size and placement |
 | coverage | 90% of lines and branches | 99.5% / 99.0% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30 (90%), control 100% on the patched RTL, one of them in the new logic; the three survivors, none in the new logic, fail unit tests | sign-off mutants, `make mutant-answers` |
-| power | N halves clock power (N's at most 0.52 of W's over the windows) | W workload 231.1 mW (clock 59.7 mW), 243.9 mW over its run state (clock 60.2 mW); N from the switch 120.3 mW (clock 30.4 mW, 0.505 of W's); whole N case 121.7 mW (clock 32.6 mW) | sign-off power, `make power-narrow`, `make power-wide-window`, `make power-narrow-window` (runs/power_narrow.rst) |
+| power | N halves clock power (N's at most 0.52 of W's over the windows) | W workload 231.1 mW (clock 59.7 mW), 243.9 mW over its run state (clock 60.2 mW); N from the switch 120.3 mW (clock 30.4 mW, 0.505 of W's); whole N case 121.7 mW (clock 32.6 mW) on run route_10, not run again | sign-off power, `make power-narrow`, `make power-wide-window`, `make power-narrow-window` (runs/power_narrow.rst) |
 
 ## What is closed and what is open
 
