@@ -203,8 +203,10 @@ in the working tree whose ECO netlist and DEF are byte for byte the clean clone'
 The mode-switch simulation passed at four seeds (shortest phase 3.054 ns, 17 dump maps
 each), after a build of the ECO's netlist with the patched bench that took about 43 of
 its 45 minutes. The proof against the release RTL passed as ``make
-eco-equiv-unpatched`` in the working tree on the same netlist (4 minutes), and the
-proof against the patched RTL as ``make eco-equiv``.
+eco-equiv-unpatched`` (209 s), and every damaged view failed its read-back. The own
+checks ended 13 passed, 2 failed (the two reset runs above), and the whole target took
+153 minutes. The proof against the patched RTL passed as ``make eco-equiv`` in the
+working tree on the same netlist.
 
 Equivalence against the release RTL
 -----------------------------------
