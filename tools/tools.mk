@@ -7,6 +7,9 @@ PIN      = taskset -c $(CPUS)
 SYNTH        = $(PIN) gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_RUN    = $(SYNTH) $(SYNTH_SCRIPT)
+# the ECO's synthesis: the same script, writing or following the operators' choices
+ECO_SYNTH_SCRIPT = tools/eco_synth.tcl
+ECO_SYNTH_RUN    = $(SYNTH) $(ECO_SYNTH_SCRIPT)
 
 # place and route: one OpenROAD Tcl script a stage, run to the end
 PNR     = $(PIN) laypnr
