@@ -43,9 +43,13 @@ SIM_MACRO_LIB = $(addprefix -v ,$(MACRO_MODELS))
 
 # gate-level runs of the whole block: Verilator's options and a binary bench.
 # Verilator stands in for the simulator's own build of them, which ran the
-# routed netlist at 1.7 us of simulated time a second.
+# routed netlist at 1.7 us of simulated time a second. The C++ compiles
+# without optimization: the ECO's bench puts its main initial block into one
+# function in a file of some 56 MB, whose compile at -O1 took 38 minutes on
+# one core; at -O0 the whole build took 8.5 minutes at three threads, and a
+# seed runs in 96 to 149 s in place of 21 to 24 s, with the same figures.
 NETLIST_SIM       = $(PIN) verilator
 NETLIST_SIM_FLAGS = --binary -j $(THREADS) --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                     -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
                     --x-initial unique --x-assign unique --output-split 20000 --output-split-cfuncs 1000 \
-                    -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1
+                    -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
