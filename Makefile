@@ -592,7 +592,8 @@ DENSITY := $(S)/density
 density: $(F)/final.gds scripts/density_table.py
 	@mkdir -p $(S); sed -e 's/^extra_rules = .*/extra_rules = false\ndensity = true/' signoff/$(TOP).common.toml > $(S)/density.common.toml
 	@sed -e 's|signoff/$(TOP).common.toml|$(S)/density.common.toml|' $(SIGNOFF_CONFIG) > $(S)/density.toml
-	@grep -q '^density = true' $(S)/density.toml || { echo "density: the configuration has no [decks] entry to turn on"; exit 1; }
+	@grep -q '^density = true' $(S)/density.common.toml || { echo "density: the configuration has no [decks] entry to turn on"; exit 1; }
+	@grep -q '$(S)/density.common.toml' $(S)/density.toml || { echo "density: $(SIGNOFF_CONFIG) does not include signoff/$(TOP).common.toml"; exit 1; }
 	$(PIN) signoff run $(S)/density.toml -D flow=$(F) -j $(THREADS) --only drc --out $(DENSITY) > $(S)/density.txt 2>&1; \
 	  tail -3 $(S)/density.txt
 	python3 scripts/density_table.py $(DENSITY)/drc | tee $(S)/density_table.txt; exit $${PIPESTATUS[0]}
@@ -871,6 +872,59 @@ $(E)/synth.v: $(E)/synth.stamp
 	SYNTH_LIBS="$(LIBERTY_FILES)" SYNTH_LEF=$(TECH_LEF) SYNTH_SDC=constraints/flow.sdc SYNTH_SDC_EXTRA= SYNTH_OUT=$(E) \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(SYNTH_RUN) > $(E)/synth.log 2>&1 || { tail -20 $(E)/synth.log; exit 1; }
 	@if grep -E $(SYNTH_FATAL) $(E)/synth.log; then echo "synthesis: a constraint matched nothing"; rm $@; exit 1; fi
+
+# SYNTHESIS THAT FOLLOWS THE RELEASE'S OPERATORS
+# A second way to the patched RTL's netlist, for sign-off's equivalence
+# check: the release's synthesis once more, also writing how it built each
+# operator (its netlist must equal the release's byte for byte, so that the
+# choices are those under the ECO's database), then the patched RTL built
+# with those choices. eco-equiv-like runs sign-off's equivalence check alone
+# against that netlist, and eco-like-probe builds a copy whose only change
+# from the release's RTL is the version constant, and counts the cells in
+# the product registers' fan-in against the release's netlist.
+ECO_LIKE    := $(E)/like
+ECO_SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_DEFINES="" SYNTH_PARAMS="BEAMS=$(BEAMS)" SYNTH_LIBS="$(LIBERTY_FILES)" \
+	SYNTH_LEF=$(TECH_LEF) SYNTH_SDC=constraints/flow.sdc SYNTH_SDC_EXTRA= SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
+PRODUCTS    := 'g_unit\[[0-9]+\]\.u_beam_unit\.product_[iq]\['
+
+$(E)/base/synth.stamp: $(DESIGN) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(ECO_SYNTH_SCRIPT) FORCE
+	$(call stamp,$(DESIGN) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(ECO_SYNTH_SCRIPT),BEAMS=$(BEAMS) $(SYNTH_DONT_USE))
+
+$(E)/base/choices.txt: $(E)/base/synth.stamp $(B)/synth.v
+	$(ECO_SYNTH_ENV) SYNTH_FILES="$(RTL_FILES)" SYNTH_OUT=$(E)/base SYNTH_CHOICES=$@.new SYNTH_LIKE= \
+	  $(ECO_SYNTH_RUN) > $(E)/base/synth.log 2>&1 || { tail -20 $(E)/base/synth.log; rm -f $@.new; exit 1; }
+	@if grep -E $(SYNTH_FATAL) $(E)/base/synth.log; then echo "synthesis: a constraint matched nothing"; rm -f $@.new; exit 1; fi
+	@cmp -s $(E)/base/synth.v $(B)/synth.v || { echo "the release's synthesis, run again with its choices written, differs from the release's netlist"; rm -f $@.new; exit 1; }
+	@test -s $@.new || { echo "no operator choices written"; exit 1; }
+	@mv $@.new $@
+
+$(ECO_LIKE)/synth.stamp: $(ECO_DESIGN) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(ECO_SYNTH_SCRIPT) $(E)/base/choices.txt FORCE
+	$(call stamp,$(ECO_DESIGN) $(E)/src/rtl/reg_bank.sv $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(ECO_SYNTH_SCRIPT) $(E)/base/choices.txt,BEAMS=$(BEAMS) $(SYNTH_DONT_USE))
+
+$(ECO_LIKE)/synth.v: $(ECO_LIKE)/synth.stamp
+	$(ECO_SYNTH_ENV) SYNTH_FILES="$(ECO_FILES)" SYNTH_OUT=$(ECO_LIKE) SYNTH_CHOICES=$(ECO_LIKE)/choices.txt SYNTH_LIKE=$(E)/base/choices.txt \
+	  $(ECO_SYNTH_RUN) > $(ECO_LIKE)/synth.log 2>&1 || { tail -20 $(ECO_LIKE)/synth.log; rm -f $@; exit 1; }
+	@if grep -E $(SYNTH_FATAL) $(ECO_LIKE)/synth.log; then echo "synthesis: a constraint matched nothing"; rm $@; exit 1; fi
+
+.PHONY: eco-equiv-like eco-like-probe
+eco-equiv-like: $(ECO_LIKE)/synth.v $(E)/final.odb $(ECO_DESIGN)
+	@mkdir -p $(S); sed -e 's|^synth = .*|synth = "$(ECO_LIKE)/synth.v"|' $(SIGNOFF_CONFIG) > $(S)/equiv_like.toml
+	@grep -q '^synth = "$(ECO_LIKE)/synth.v"' $(S)/equiv_like.toml || { echo "eco-equiv-like: $(SIGNOFF_CONFIG) names no files.synth to replace"; exit 1; }
+	@grep -E 'FLOW-063' $(ECO_LIKE)/synth.log
+	$(PIN) signoff run $(S)/equiv_like.toml -D flow=$(E) -j $(THREADS) --only equiv --out $(S)/equiv_like | tee $(S)/equiv_like.txt; \
+	  exit $${PIPESTATUS[0]}
+
+ECO_PROBE := $(E)/like_probe
+eco-like-probe: $(E)/base/choices.txt $(E)/synth.v $(ECO_LIKE)/synth.v scripts/cone_cells.py
+	@rm -rf $(ECO_PROBE) && mkdir -p $(ECO_PROBE)/rtl
+	sed -e "s/VERSION = 8'h01;/VERSION = 8'h02;/" rtl/reg_bank.sv > $(ECO_PROBE)/rtl/reg_bank.sv
+	@! cmp -s rtl/reg_bank.sv $(ECO_PROBE)/rtl/reg_bank.sv || { echo "eco-like-probe: the version constant was not found"; exit 1; }
+	$(ECO_SYNTH_ENV) SYNTH_FILES="$(subst rtl/reg_bank.sv,$(ECO_PROBE)/rtl/reg_bank.sv,$(RTL_FILES))" SYNTH_OUT=$(ECO_PROBE) \
+	  SYNTH_CHOICES= SYNTH_LIKE=$(E)/base/choices.txt $(ECO_SYNTH_RUN) > $(ECO_PROBE)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_PROBE)/synth.log; exit 1; }
+	@grep -E 'FLOW-063' $(ECO_PROBE)/synth.log
+	python3 scripts/cone_cells.py --registers $(PRODUCTS) release=$(B)/synth.v version_only=$(ECO_PROBE)/synth.v \
+	  patched=$(E)/synth.v patched_like=$(ECO_LIKE)/synth.v | tee $(ECO_PROBE)/cones.txt; exit $${PIPESTATUS[0]}
 
 # The layout ECO on release 1.4's routed database: the patch's cells in
 # free sites beside their registers, the new flop on a scan chain and a
