@@ -906,13 +906,18 @@ $(ECO_LIKE)/synth.v: $(ECO_LIKE)/synth.stamp
 	  $(ECO_SYNTH_RUN) > $(ECO_LIKE)/synth.log 2>&1 || { tail -20 $(ECO_LIKE)/synth.log; rm -f $@; exit 1; }
 	@if grep -E $(SYNTH_FATAL) $(ECO_LIKE)/synth.log; then echo "synthesis: a constraint matched nothing"; rm $@; exit 1; fi
 
-.PHONY: eco-equiv-like eco-like-probe
-eco-equiv-like: $(ECO_LIKE)/synth.v $(E)/final.odb $(ECO_DESIGN)
-	@mkdir -p $(S); sed -e 's|^synth = .*|synth = "$(ECO_LIKE)/synth.v"|' $(SIGNOFF_CONFIG) > $(S)/equiv_like.toml
-	@grep -q '^synth = "$(ECO_LIKE)/synth.v"' $(S)/equiv_like.toml || { echo "eco-equiv-like: $(SIGNOFF_CONFIG) names no files.synth to replace"; exit 1; }
-	@grep -E 'FLOW-063' $(ECO_LIKE)/synth.log
-	$(PIN) signoff run $(S)/equiv_like.toml -D flow=$(E) -j $(THREADS) --only equiv --out $(S)/equiv_like | tee $(S)/equiv_like.txt; \
+.PHONY: eco-equiv-like eco-like-probe eco-equiv-probe cone-cells-bad
+# sign-off's equiv check alone, with files.synth replaced: run name, netlist
+define equiv_against
+	@mkdir -p $(S); sed -e 's|^synth = .*|synth = "$(2)"|' $(SIGNOFF_CONFIG) > $(S)/$(1).toml
+	@grep -q '^synth = "$(2)"' $(S)/$(1).toml || { echo "$(1): $(SIGNOFF_CONFIG) names no files.synth to replace"; exit 1; }
+	$(PIN) signoff run $(S)/$(1).toml -D flow=$(E) -j $(THREADS) --only equiv --out $(S)/$(1) | tee $(S)/$(1).txt; \
 	  exit $${PIPESTATUS[0]}
+endef
+
+eco-equiv-like: $(ECO_LIKE)/synth.v $(E)/final.odb $(ECO_DESIGN)
+	@grep -E 'FLOW-063' $(ECO_LIKE)/synth.log
+	$(call equiv_against,equiv_like,$(ECO_LIKE)/synth.v)
 
 ECO_PROBE := $(E)/like_probe
 eco-like-probe: $(E)/base/choices.txt $(E)/synth.v $(ECO_LIKE)/synth.v scripts/cone_cells.py
@@ -925,6 +930,18 @@ eco-like-probe: $(E)/base/choices.txt $(E)/synth.v $(ECO_LIKE)/synth.v scripts/c
 	@grep -E 'FLOW-063' $(ECO_PROBE)/synth.log
 	python3 scripts/cone_cells.py --registers $(PRODUCTS) release=$(B)/synth.v version_only=$(ECO_PROBE)/synth.v \
 	  patched=$(E)/synth.v patched_like=$(ECO_LIKE)/synth.v | tee $(ECO_PROBE)/cones.txt; exit $${PIPESTATUS[0]}
+
+# The equiv check of the ECO's netlist against the version-only copy: it must
+# fail at the ECO's own points, and shows whether the products, whose
+# operators that build followed, are decided.
+eco-equiv-probe: $(E)/final.odb $(ECO_DESIGN)
+	@test -f $(ECO_PROBE)/synth.v || { echo "eco-equiv-probe: run make eco-like-probe first"; exit 1; }
+	$(call equiv_against,equiv_probe,$(ECO_PROBE)/synth.v)
+
+# The cone count must refuse a pattern that names no register.
+cone-cells-bad: $(B)/synth.v scripts/cone_cells.py
+	@if python3 scripts/cone_cells.py --registers 'no_such_register' release=$(B)/synth.v; then \
+	  echo "cone_cells counted an empty cone"; exit 1; else echo "cone_cells refused an empty cone, as it should"; fi
 
 # The layout ECO on release 1.4's routed database: the patch's cells in
 # free sites beside their registers, the new flop on a scan chain and a
