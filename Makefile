@@ -882,28 +882,37 @@ $(E)/synth.v: $(E)/synth.stamp
 # against that netlist, and eco-like-probe builds a copy whose only change
 # from the release's RTL is the version constant, and counts the cells in
 # the product registers' fan-in against the release's netlist.
-ECO_LIKE    := $(E)/like
+# ECO_LIKE_OPTIONS adds synthesis options to both runs, each set in folders
+# of its own; with options, the release's run must give the release's cells
+# by type, since made-up names may differ.
+ECO_LIKE_OPTIONS ?=
+ECO_LIKE_TAG := $(subst $(eval) ,_,$(strip $(subst -,,$(ECO_LIKE_OPTIONS))))
+ECO_BASE    := $(E)/base$(if $(ECO_LIKE_TAG),_$(ECO_LIKE_TAG))
+ECO_LIKE    := $(E)/like$(if $(ECO_LIKE_TAG),_$(ECO_LIKE_TAG))
 ECO_SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_DEFINES="" SYNTH_PARAMS="BEAMS=$(BEAMS)" SYNTH_LIBS="$(LIBERTY_FILES)" \
 	SYNTH_LEF=$(TECH_LEF) SYNTH_SDC=constraints/flow.sdc SYNTH_SDC_EXTRA= SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
 PRODUCTS    := 'g_unit\[[0-9]+\]\.u_beam_unit\.product_[iq]\['
 
-$(E)/base/synth.stamp: $(DESIGN) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(ECO_SYNTH_SCRIPT) FORCE
-	$(call stamp,$(DESIGN) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(ECO_SYNTH_SCRIPT),BEAMS=$(BEAMS) $(SYNTH_DONT_USE))
+$(ECO_BASE)/synth.stamp: $(DESIGN) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(ECO_SYNTH_SCRIPT) FORCE
+	$(call stamp,$(DESIGN) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(ECO_SYNTH_SCRIPT),BEAMS=$(BEAMS) $(SYNTH_DONT_USE) $(ECO_LIKE_OPTIONS))
 
-$(E)/base/choices.txt: $(E)/base/synth.stamp $(B)/synth.v
-	$(ECO_SYNTH_ENV) SYNTH_FILES="$(RTL_FILES)" SYNTH_OUT=$(E)/base SYNTH_CHOICES=$@.new SYNTH_LIKE= \
-	  $(ECO_SYNTH_RUN) > $(E)/base/synth.log 2>&1 || { tail -20 $(E)/base/synth.log; rm -f $@.new; exit 1; }
-	@if grep -E $(SYNTH_FATAL) $(E)/base/synth.log; then echo "synthesis: a constraint matched nothing"; rm -f $@.new; exit 1; fi
-	@cmp -s $(E)/base/synth.v $(B)/synth.v || { echo "the release's synthesis, run again with its choices written, differs from the release's netlist"; rm -f $@.new; exit 1; }
+$(ECO_BASE)/choices.txt: $(ECO_BASE)/synth.stamp $(B)/synth.v
+	$(ECO_SYNTH_ENV) SYNTH_FILES="$(RTL_FILES)" SYNTH_OUT=$(ECO_BASE) SYNTH_CHOICES=$@.new SYNTH_LIKE= SYNTH_EXTRA="$(ECO_LIKE_OPTIONS)" \
+	  $(ECO_SYNTH_RUN) > $(ECO_BASE)/synth.log 2>&1 || { tail -20 $(ECO_BASE)/synth.log; rm -f $@.new; exit 1; }
+	@if grep -E $(SYNTH_FATAL) $(ECO_BASE)/synth.log; then echo "synthesis: a constraint matched nothing"; rm -f $@.new; exit 1; fi
+	@if [ -z "$(ECO_LIKE_OPTIONS)" ]; then cmp -s $(ECO_BASE)/synth.v $(B)/synth.v \
+	  || { echo "the release's synthesis, run again with its choices written, differs from the release's netlist"; rm -f $@.new; exit 1; }; \
+	else cmp -s $(ECO_BASE)/synth_cells.txt $(B)/synth_cells.txt \
+	  || { echo "the release's synthesis with $(ECO_LIKE_OPTIONS) gives other cells than the release's"; rm -f $@.new; exit 1; }; fi
 	@test -s $@.new || { echo "no operator choices written"; exit 1; }
 	@mv $@.new $@
 
-$(ECO_LIKE)/synth.stamp: $(ECO_DESIGN) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(ECO_SYNTH_SCRIPT) $(E)/base/choices.txt FORCE
-	$(call stamp,$(ECO_DESIGN) $(E)/src/rtl/reg_bank.sv $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(ECO_SYNTH_SCRIPT) $(E)/base/choices.txt,BEAMS=$(BEAMS) $(SYNTH_DONT_USE))
+$(ECO_LIKE)/synth.stamp: $(ECO_DESIGN) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(ECO_SYNTH_SCRIPT) $(ECO_BASE)/choices.txt FORCE
+	$(call stamp,$(ECO_DESIGN) $(E)/src/rtl/reg_bank.sv $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(ECO_SYNTH_SCRIPT) $(ECO_BASE)/choices.txt,BEAMS=$(BEAMS) $(SYNTH_DONT_USE) $(ECO_LIKE_OPTIONS))
 
 $(ECO_LIKE)/synth.v: $(ECO_LIKE)/synth.stamp
-	$(ECO_SYNTH_ENV) SYNTH_FILES="$(ECO_FILES)" SYNTH_OUT=$(ECO_LIKE) SYNTH_CHOICES=$(ECO_LIKE)/choices.txt SYNTH_LIKE=$(E)/base/choices.txt \
-	  $(ECO_SYNTH_RUN) > $(ECO_LIKE)/synth.log 2>&1 || { tail -20 $(ECO_LIKE)/synth.log; rm -f $@; exit 1; }
+	$(ECO_SYNTH_ENV) SYNTH_FILES="$(ECO_FILES)" SYNTH_OUT=$(ECO_LIKE) SYNTH_CHOICES=$(ECO_LIKE)/choices.txt SYNTH_LIKE=$(ECO_BASE)/choices.txt \
+	  SYNTH_EXTRA="$(ECO_LIKE_OPTIONS)" $(ECO_SYNTH_RUN) > $(ECO_LIKE)/synth.log 2>&1 || { tail -20 $(ECO_LIKE)/synth.log; rm -f $@; exit 1; }
 	@if grep -E $(SYNTH_FATAL) $(ECO_LIKE)/synth.log; then echo "synthesis: a constraint matched nothing"; rm $@; exit 1; fi
 
 .PHONY: eco-equiv-like eco-like-probe eco-equiv-probe cone-cells-bad
@@ -917,10 +926,10 @@ endef
 
 eco-equiv-like: $(ECO_LIKE)/synth.v $(E)/final.odb $(ECO_DESIGN)
 	@grep -E 'FLOW-063' $(ECO_LIKE)/synth.log
-	$(call equiv_against,equiv_like,$(ECO_LIKE)/synth.v)
+	$(call equiv_against,equiv_$(notdir $(ECO_LIKE)),$(ECO_LIKE)/synth.v)
 
 ECO_PROBE := $(E)/like_probe
-eco-like-probe: $(E)/base/choices.txt $(E)/synth.v $(ECO_LIKE)/synth.v scripts/cone_cells.py
+eco-like-probe: $(E)/base/choices.txt $(E)/synth.v $(E)/like/synth.v scripts/cone_cells.py
 	@rm -rf $(ECO_PROBE) && mkdir -p $(ECO_PROBE)/rtl
 	sed -e "s/VERSION = 8'h01;/VERSION = 8'h02;/" rtl/reg_bank.sv > $(ECO_PROBE)/rtl/reg_bank.sv
 	@! cmp -s rtl/reg_bank.sv $(ECO_PROBE)/rtl/reg_bank.sv || { echo "eco-like-probe: the version constant was not found"; exit 1; }
@@ -929,7 +938,7 @@ eco-like-probe: $(E)/base/choices.txt $(E)/synth.v $(ECO_LIKE)/synth.v scripts/c
 	  || { tail -20 $(ECO_PROBE)/synth.log; exit 1; }
 	@grep -E 'FLOW-063' $(ECO_PROBE)/synth.log
 	python3 scripts/cone_cells.py --registers $(PRODUCTS) release=$(B)/synth.v version_only=$(ECO_PROBE)/synth.v \
-	  patched=$(E)/synth.v patched_like=$(ECO_LIKE)/synth.v | tee $(ECO_PROBE)/cones.txt; exit $${PIPESTATUS[0]}
+	  patched=$(E)/synth.v patched_like=$(E)/like/synth.v | tee $(ECO_PROBE)/cones.txt; exit $${PIPESTATUS[0]}
 
 # The equiv check of the ECO's netlist against the version-only copy: it must
 # fail at the ECO's own points, and shows whether the products, whose
