@@ -880,8 +880,9 @@ $(E)/synth.v: $(E)/synth.stamp
 # choices are those under the ECO's database), then the patched RTL built
 # with those choices. eco-equiv-like runs sign-off's equivalence check alone
 # against that netlist, and eco-like-probe builds a copy whose only change
-# from the release's RTL is the version constant, and counts the cells in
-# the product registers' fan-in against the release's netlist.
+# from the release's RTL is the version constant, and counts the logic cells
+# in the product registers' fan-in against the release's netlist, beside the
+# patched builds and the routed netlists.
 # ECO_LIKE_OPTIONS adds synthesis options to both runs, each set in folders
 # of its own; with options, the release's run must give the release's cells
 # by type, since made-up names may differ.
@@ -929,7 +930,7 @@ eco-equiv-like: $(ECO_LIKE)/synth.v $(E)/final.odb $(ECO_DESIGN)
 	$(call equiv_against,equiv_$(notdir $(ECO_LIKE)),$(ECO_LIKE)/synth.v)
 
 ECO_PROBE := $(E)/like_probe
-eco-like-probe: $(E)/base/choices.txt $(E)/synth.v $(E)/like/synth.v scripts/cone_cells.py
+eco-like-probe: $(E)/base/choices.txt $(E)/synth.v $(E)/like/synth.v $(E)/final.odb scripts/cone_cells.py
 	@rm -rf $(ECO_PROBE) && mkdir -p $(ECO_PROBE)/rtl
 	sed -e "s/VERSION = 8'h01;/VERSION = 8'h02;/" rtl/reg_bank.sv > $(ECO_PROBE)/rtl/reg_bank.sv
 	@! cmp -s rtl/reg_bank.sv $(ECO_PROBE)/rtl/reg_bank.sv || { echo "eco-like-probe: the version constant was not found"; exit 1; }
@@ -938,7 +939,7 @@ eco-like-probe: $(E)/base/choices.txt $(E)/synth.v $(E)/like/synth.v scripts/con
 	  || { tail -20 $(ECO_PROBE)/synth.log; exit 1; }
 	@grep -E 'FLOW-063' $(ECO_PROBE)/synth.log
 	python3 scripts/cone_cells.py --registers $(PRODUCTS) release=$(B)/synth.v version_only=$(ECO_PROBE)/synth.v \
-	  patched=$(E)/synth.v patched_like=$(E)/like/synth.v | tee $(ECO_PROBE)/cones.txt; exit $${PIPESTATUS[0]}
+	  patched=$(E)/synth.v patched_like=$(E)/like/synth.v release_routed=$(B)/final.v eco_routed=$(E)/final.v | tee $(ECO_PROBE)/cones.txt; exit $${PIPESTATUS[0]}
 
 # The equiv check of the ECO's netlist against the version-only copy: it must
 # fail at the ECO's own points, and shows whether the products, whose
