@@ -43,6 +43,15 @@ sign-off's rtl check. Release 1.5 is therefore not signed off, and ``make releas
 was not run. Setup, hold, insertion, skew and power are release 1.4's to the figure
 shown (runs/eco_11.rst).
 
+Run eco_12 (runs/eco_12.rst) tried two further syntheses of the patched RTL for the
+equiv check, one that follows the release's operator choices (256 registers
+undecided) and that with made-up names by content; in each, synthesis built the 64
+element products anew once the register is added, while against a copy with the
+version change alone, whose products it built as the release did, the check decided
+every product. The density rules on the ECO's GDS gave release 1.4's figures, and the
+netlist simulator now compiles without optimization, which took CI from 71 to 39
+minutes.
+
 Release 1.4
 -----------
 

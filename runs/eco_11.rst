@@ -261,16 +261,20 @@ the picosecond.
 What failed or went unchecked
 -----------------------------
 
-- Sign-off's equiv check, as above: release 1.5 is not signed off.
+- Sign-off's equiv check, as above: release 1.5 is not signed off. Further syntheses
+  of the patched RTL are in run eco_12.
 - The first layout run took ``IRQ_EN``'s reset net for the new flop, which drove 9
   pins against the fanout limit of 8; sign-off's electrical check failed on it before
   the script learnt to look for room.
 - The bench's four extra runs were refused by the design check (at most 12 runs), so
   the fault interrupt tests moved into the ``ahb`` run.
 - The first sign-off's own checks failed in the four-state reset runs, as above.
-- ``make release`` and ``make density`` were not run on the ECO's database.
+- ``make release`` and ``make density`` were not run on the ECO's database (density
+  and the release bars: run eco_12).
 - The mode-switch build took about 43 minutes, so CI, which runs it, takes longer than
-  the 40 minutes aimed at; CI's time on the ECO was not measured.
+  the 40 minutes aimed at; CI's time on the ECO was not measured here (run eco_12:
+  4,236 s on commit ebf797f, 39 minutes once the build compiles without
+  optimization).
 - The bound of ``irq`` from the ``rst_smp_n`` pin rests on a derivation, and the
   frozen bench's check "irq high with CTRL.IRQ_EN clear" has a same-edge race that
   does not fire at the specified period (closest 0.27 ns) but fires at core periods

@@ -27,3 +27,6 @@ robust_spares,robustness build: release flow with 64 spare flops and 64 spare NA
 route_10,detailed route and sign-off in four modes with the extra DRC rules (fixed core clock distribution; core_n 2.811 ns),0.170,0.000,0.067,30,0,2892841,cdf7772
 eco_11a,functional ECO first layout: the new flop on IRQ_EN's reset net; sign-off's electrical check failed (rebuffer17159 drove 9 pins against the fanout limit of 8),,,,,0,,9302127
 eco_11,functional ECO on route_10's routed database (revision 0x02: CTRL.FAULT_IRQ_EN; 13 cells added; 0 moved; 44 nets rerouted) and sign-off in four modes with the extra DRC rules (equiv undecided on 258 product registers; 30 checks passed),0.170,0.000,0.067,,0,2893043,2a06e43
+eco_12a,sign-off equiv alone on eco_11's database against a synthesis of the patched RTL that follows release 1.4's operator choices (224 of 288 operators followed; 256 registers undecided),,,,,,,74447b6
+eco_12b,sign-off equiv alone on eco_11's database against the same with made-up names by content (224 of 288 followed; 256 registers undecided),,,,,,,74447b6
+eco_12c,sign-off equiv alone on eco_11's database against a version-only copy built the same way (288 of 288 followed; every product decided; fails only at irq_level and read_data[6]),,,,,,,74447b6

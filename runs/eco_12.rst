@@ -1,0 +1,140 @@
+ECO: sign-off's equivalence check against other syntheses of the patched RTL
+=============================================================================
+
+Run eco_12 takes up the one check that failed in run eco_11: sign-off's equiv check,
+which compares the ECO's netlist with the synthesis of the patched RTL
+(``files.synth``), left the next states of 258 product registers of beam units 0 and 1
+undecided. The ECO's database is unchanged (final DEF sha256 6292ff4c..., run
+route_10's base DEF bef46f8b...), and so is the sign-off configuration. The run also
+measures the mode-switch build that made CI slow, runs the density rules on the
+ECO's GDS, and times CI on the result. All runs were made in the working tree on the
+same database, with sign-off 1.6d and synthesis 0.19.0; the make targets that repeat
+them stand as run in commit 74447b6.
+
+Cause
+-----
+
+The ECO's netlist keeps release 1.4's synthesized logic and adds 13 cells. Synthesis
+of the patched RTL builds the whole flat design again, and the complex products of
+the beam units' elements (``product_i``, ``product_q``: two for each of 16 elements
+in each of two units, 640 register bits) came out in another structure, which the
+check's search, stopped at 50,000 conflicts a point, can't decide.
+
+Attempts
+--------
+
+==========================================  ==========================  =====================
+synthesis of the patched RTL                operators built as the      equiv check
+                                            release's (FLOW-063)
+==========================================  ==========================  =====================
+1. as the release (run eco_11,              (not asked)                 258 of 29,899
+   ``build/eco/synth.v``)                                               undecided (2,995 s)
+2. following the release's operator         224 of 288                  256 of 29,899
+   choices (``make eco-equiv-like``)                                    undecided (2,482 s)
+3. as 2, with made-up names by content in   224 of 288                  256 of 29,899
+   both runs (``make eco-equiv-like                                     undecided (2,503 s)
+   ECO_LIKE_OPTIONS=-content_names``)
+==========================================  ==========================  =====================
+
+Attempt 2 runs the release's synthesis once more with its operator choices written
+(``report_choices``); that run gave a netlist equal byte for byte to the release's, so
+the choices are those of the netlist under the ECO's database. The patched RTL is then
+built with ``synthesize -like`` on those choices (tools/eco_synth.tcl wraps the
+release's script unchanged). Synthesis followed 224 of the 288 operators; the 64 that
+it built anew are as many as the element products, and their entries carry new keys
+and slightly other times. The check left 256 registers undecided, all of them product
+bits.
+
+Attempt 3 tested whether those keys follow the made-up names, which shift when the
+text adds a register: with ``-content_names`` both runs name nets by what they
+compute. The release's run gave the release's cells by type, and the patched build
+again followed 224 of 288 operators, so names are not the cause; the check again left
+256 product registers undecided.
+
+What the check needs
+--------------------
+
+``make eco-like-probe`` builds, the same way as attempt 2, a copy of the release RTL
+whose only change is the version constant: synthesis followed all 288 operators.
+``make eco-equiv-probe`` runs sign-off's equiv check of the ECO's netlist against that
+copy::
+
+    FAIL  equiv        5 of 6 items passed, 136 s
+            fail registers: 2 of 29898 registers' next states differ from the
+            synthesised netlist: u_reg_bank.irq_level, u_reg_bank.read_data[6]
+            note: 1 registers of the final netlist have no partner: u_reg_bank.fault_irq_en
+
+Every product register was decided, in 136 s, and the check failed only where the copy
+lacks the ECO's function (the fault term of ``irq``, CTRL bit 6 and its register). So
+the check proves the products whenever synthesis builds them as the release did, and
+fails them when it builds them anew. What makes synthesis draw them anew is the added
+register: the copy with the version change alone kept all 288 operators, the patched
+RTL kept 224. The element products are the one kind of operator in the design whose
+operands come from both sides of the register bank in the design's order (samples
+from the ingress before it, weights from the weight banks of the beam units after
+it); that this is
+why their keys change is an inference, not shown.
+
+The probe also counts the logic cells in the product registers' fan-in, by function,
+with buffers, inverters and drive strengths left out (``scripts/cone_cells.py``)::
+
+    netlist          registers logic cells distance  from the first
+    release                640       17232        0  build/flow/synth.v
+    version_only           640       17314      694  build/eco/like_probe/synth.v
+    patched                640       17418      618  build/eco/synth.v
+    patched_like           640       17413      689  build/eco/like/synth.v
+    release_routed         640       17241      285  build/flow/final.v
+    eco_routed             640       17241      285  build/eco/final.v
+
+The version-only copy lies as far from the release in these counts as the patched
+builds do, yet the check decides it: the cell counts are no measure of what the check
+can prove, and how an operator is planned is. ``make cone-cells-bad`` gives the count
+a pattern that names no register, which it refuses.
+
+No further well-founded attempt was found. A synthesis that keeps the products needs
+the added register to leave their keys alone, which the patch can't do while the
+register stays in the register bank, and a ``files.synth`` made other than by
+synthesis of the patched RTL is not what the check compares with. The item stays in
+signoff/pending as a ``tool:`` row with its best figure, 256 undecided registers
+(attempt 2); the sign-off configuration keeps the plain synthesis of run eco_11, whose
+run is the sign-off of record. The project's own proof (``make eco-equiv``) proves the
+ECO's netlist equal to the patched RTL in full, and sign-off's rtl check passes.
+
+Density on the ECO's GDS
+------------------------
+
+``make density`` (sign-off's drc alone with the density rules, ``CPUS=8-11
+THREADS=4``, 22 minutes) on the ECO's GDS gave the figures of run route_10 to the
+hundredth of a percent: every maximum-density rule passes, and Metal1 to TopMetal2
+stay under their minimums without fill (Metal1 30.31%, Metal2 12.81%, Metal5 10.25%,
+TopMetal1 14.87%, TopMetal2 0%; M2Fil.h to M5Fil.h 29, 28, 27 and 30 windows).
+``make density-bad`` failed on the renamed rule, as it should. The target had stopped
+at once before this run, since it looked for the decks entry in the ECO's
+configuration, which takes it from the included common file; it now looks there.
+
+Mode-switch build and CI
+------------------------
+
+The mode-switch run builds the ECO's netlist with the patched bench in Verilator.
+Verilator writes the bench's main initial block as one C++ function in a file of
+56 MB, and ``make mode-switch CPUS=8-14 THREADS=7`` took 38 minutes, nearly all in
+compiling that file at ``-O1``. At ``-O0`` the build took 8.5 minutes at three
+threads, and the four seeds passed with the same figures (shortest phase 3.054 ns,
+17 dump maps each) in 96 to 149 s each, against 21 to 24 s. The netlist simulator
+now compiles at ``-O0`` (tools/tools.mk).
+
+``.ci/run`` from a clean clone of commit 0e2be1f, with an empty HOME and the other
+runs of this record beside it, ended ``26 passed, 0 failed`` in 39 minutes 9 seconds
+(mode-switch 704 s, of which the build took about 10 minutes at eight threads;
+function 621 s; flow 496 s; eco-equiv-unpatched 207 s), against 4,236 s on commit
+ebf797f.
+
+What failed or went unchecked
+-----------------------------
+
+- Sign-off's equiv check against the synthesis of the patched RTL still fails, after
+  three attempts; release 1.5 is not signed off, and ``make release`` was not run to
+  a pass.
+- The key that synthesis gives an operator is not documented; the cause named above
+  rests on the three builds and the probe.
+- RELEASE_PLACEHOLDER

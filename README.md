@@ -32,12 +32,14 @@ final DEF byte for byte), applied the ECO, synthesized the patched RTL, and ran 
 whole sign-off with the ECO's configuration and the kit's extra DRC rules on the
 ECO's DEF and GDS, then the project's own checks on the same database. Timing is
 sign-off's, extracted at each corner, with 5% OCV. Sign-off ended SIGNOFF FAIL on one
-check (equiv, below); every other check passed.
+check (equiv, below); every other check passed. The further equivalence attempts and
+the density rules on the ECO's GDS are run eco_12's (runs/eco_12.rst), on the same
+database.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | release 1.5 (ECO) aims | 0 cells moved, at most 100 added, at most 1% of nets rerouted; `core_n` at most 2.85 ns; W workload at most 240 mW and 66 mW of clock; N's clock power at most 0.52 of W's over the windows | 0 moved, 13 added, 44 of 123,216 nets (0.036%); 2.811 ns; 231.1 mW, clock 59.7 mW; 0.505 | sign-off frozen and goals, `make clock-insertion`, `make power-wide-window`, `make power-narrow-window` |
-| equivalence, routed netlist to RTL | proved | the ECO's netlist proved equal to the patched RTL by the project's proof; sign-off's rtl check passes; sign-off's equiv check leaves 258 product registers undecided against the synthesis of the patched RTL (pending, `tool:`) | `make eco-equiv`, sign-off rtl and equiv |
+| equivalence, routed netlist to RTL | proved | the ECO's netlist proved equal to the patched RTL by the project's proof; sign-off's rtl check passes; sign-off's equiv check leaves 258 product registers undecided against the synthesis of the patched RTL, and 256 against one that follows the release's operator choices (pending, `tool:`) | `make eco-equiv`, sign-off rtl and equiv, `make eco-equiv-like` |
 | core clock, slow corner | 6.109 ns (163.68 MHz) | setup slack +0.170 (wide), +1.449 (narrow), +0.260 (shift), +14.355 (capture) ns; no negative slack at any corner | sign-off slack |
 | hold, every corner | no violation | +0.067 ns worst (fast corner) | sign-off slack |
 | throughput | 4 core cycles a word | 4 | bench workload run |
@@ -59,7 +61,7 @@ check (equiv, below); every other check passed.
 | four-state reset | no control output unknown after reset | none, on the patched RTL and on the ECO's netlist (from commit b401f73, whose bench reads version 0x02) | `make reset-xcheck` |
 | static IR drop | 3% a rail | 0.081% (VSS; VDD 0.071%), fed over all TopMetal1 pins | sign-off ir |
 | DRC (main and extra rules), LVS, antennas, routing | clean | clean, 0 router violations | sign-off |
-| density | maximum rules met in the block; minimum rules left to the chip's fill | on release 1.4's GDS: every maximum-density rule passes; Metal1 to TopMetal2 under their minimums without fill; not run on the ECO's GDS | `make density` (run route_10) |
+| density | maximum rules met in the block; minimum rules left to the chip's fill | on the ECO's GDS, as on release 1.4's: every maximum-density rule passes; Metal1 to TopMetal2 under their minimums without fill | `make density` (runs eco_12 and route_10) |
 | size | about 110,000 cells | 90,878 synthesized from the patched RTL, 125,636 placed and routed (release 1.4's 125,623 and the ECO's 13; 2,708 copies of clock gates) | sign-off size and placement |
 | coverage | 90% of lines and branches | 99.5% / 99.0% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30 (90%), control 100% on the patched RTL, one of them in the new logic; the three survivors, none in the new logic, fail unit tests | sign-off mutants, `make mutant-answers` |
@@ -104,10 +106,15 @@ Open, or not checked:
 - Release 1.5 is not signed off. Sign-off's equiv check leaves 258 product registers
   of the beam units undecided between the ECO's netlist, which keeps release 1.4's
   synthesized multipliers, and the synthesis of the patched RTL, which built them in
-  another structure; it stands in signoff/pending as a `tool:` row. The project's
-  own proof (`make eco-equiv`) proves the ECO's netlist equal to the patched RTL in
-  full, and sign-off's rtl check passes. Every other check of the run passed. `make
-  release` was not run, since its bars allow nothing open.
+  another structure; it stands in signoff/pending as a `tool:` row. Three syntheses
+  of the patched RTL were tried (run eco_12): as the release (258 undecided), following
+  the release's operator choices (256), and that with made-up names by content (256); the
+  added register makes synthesis build the 64 element products anew in each. Against
+  a copy whose only change is the version constant, whose products synthesis built as
+  the release did, the check decides every product in 136 s (`make eco-equiv-probe`).
+  The project's own proof (`make eco-equiv`) proves the ECO's netlist equal to the
+  patched RTL in full, and sign-off's rtl check passes. Every other check of run
+  eco_11 passed. `make release` was not run, since its bars allow nothing open.
 - The proof against the release RTL shows the failing points at `irq` (the new
   register) and at the ID version bits; bit 6 of CTRL is not reached by it, since
   the proof stops at the ID bits first whatever inputs are held.
@@ -131,16 +138,15 @@ Open, or not checked:
   macros that it needs (runs/synth_1.rst).
 - No density fill is inserted: Metal1 to Metal5, TopMetal1 and TopMetal2 are under
   the kit's minimum densities, which the chip's fill must bring up
-  (doc/integration.rst); `make density` was not run again on the ECO's GDS. The
-  block's timing with fill was not checked.
+  (doc/integration.rst). The block's timing with fill was not checked.
 - Static IR drop is fed over all top-metal supply pins, not from bumps or pads.
 - The hold false path into the rate mux's first synchronizer stages rests on an
   argument and the clock and reset unit test, not on a formal proof
   (runs/route_4.rst).
-- The mode-switch simulation's build of the ECO's netlist with the patched bench took
-  about 43 minutes in the clean clone's own checks, which `make check` also runs, so
-  CI takes longer than the 40 minutes aimed at; its time on this commit was not
-  measured.
+- CI (`make check` from a clean clone) took 39 minutes on commit 0e2be1f, with
+  other runs beside it, just within the 40 minutes aimed at; the mode-switch build of
+  the ECO's netlist, now compiled without optimization, took about 10 of them
+  (run eco_12).
 - Gate simulation and the mode-switch run are at zero delay.
 - The project's own equivalence proof folds the clock gate copies into their gates
   before the checker runs; sign-off's equiv check compares the copies as they stand.
@@ -190,7 +196,9 @@ does; `SIGNOFF_FLAGS` passes options such as `--record`. `make release` runs
 sign-off's release bars on the same database. `F=build/flow` points the checks,
 views and sign-off at release 1.4's database with signoff/dunajec_bf.toml. Other
 targets: `synth`, `synth-units`, `place`, `route`, `final`, `eco-sources`,
-`eco-layout`, `eco-equiv`, `eco-equiv-unpatched`, `eco-picture`, `gds`, `views`,
+`eco-layout`, `eco-equiv`, `eco-equiv-unpatched`, `eco-picture`, `eco-equiv-like`
+(with `ECO_LIKE_OPTIONS` for further synthesis options), `eco-like-probe`,
+`eco-equiv-probe`, `cone-cells-bad`, `gds`, `views`,
 `views-bad`, `views-update`, `clock-insertion`, `clock-table`, `scan-shift`,
 `reset-xcheck`, `mode-switch`, `memory-scramble`, `mutant-answers`, `picture`,
 `layout-picture`, `unit-picture`, `power-wide`, `power-narrow`, `power-wide-window`,
