@@ -137,4 +137,5 @@ What failed or went unchecked
   a pass.
 - The key that synthesis gives an operator is not documented; the cause named above
   rests on the three builds and the probe.
-- RELEASE_PLACEHOLDER
+- ``make release`` on the ECO's database was started in the working tree; its result
+  is not yet recorded here.
