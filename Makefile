@@ -894,6 +894,13 @@ ECO_SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_DEFINES="" SYNTH_PARAMS="BEAMS=$(BEAMS)" 
 	SYNTH_LEF=$(TECH_LEF) SYNTH_SDC=constraints/flow.sdc SYNTH_SDC_EXTRA= SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
 PRODUCTS    := 'g_unit\[[0-9]+\]\.u_beam_unit\.product_[iq]\['
 
+# a rerun of the release's synthesis in folder $(1), with options $(2): the
+# same netlist byte for byte, or with options the same cells by type
+same_as_release = if [ -z "$(2)" ]; then cmp -s $(1)/synth.v $(B)/synth.v \
+	  || { echo "the release's synthesis, run again in $(1), differs from the release's netlist"; exit 1; }; \
+	else cmp -s $(1)/synth_cells.txt $(B)/synth_cells.txt \
+	  || { echo "the release's synthesis with $(2) gives other cells than the release's"; exit 1; }; fi
+
 $(ECO_BASE)/synth.stamp: $(DESIGN) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(ECO_SYNTH_SCRIPT) FORCE
 	$(call stamp,$(DESIGN) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(ECO_SYNTH_SCRIPT),BEAMS=$(BEAMS) $(SYNTH_DONT_USE) $(ECO_LIKE_OPTIONS))
 
@@ -901,10 +908,7 @@ $(ECO_BASE)/choices.txt: $(ECO_BASE)/synth.stamp $(B)/synth.v
 	$(ECO_SYNTH_ENV) SYNTH_FILES="$(RTL_FILES)" SYNTH_OUT=$(ECO_BASE) SYNTH_CHOICES=$@.new SYNTH_LIKE= SYNTH_EXTRA="$(ECO_LIKE_OPTIONS)" \
 	  $(ECO_SYNTH_RUN) > $(ECO_BASE)/synth.log 2>&1 || { tail -20 $(ECO_BASE)/synth.log; rm -f $@.new; exit 1; }
 	@if grep -E $(SYNTH_FATAL) $(ECO_BASE)/synth.log; then echo "synthesis: a constraint matched nothing"; rm -f $@.new; exit 1; fi
-	@if [ -z "$(ECO_LIKE_OPTIONS)" ]; then cmp -s $(ECO_BASE)/synth.v $(B)/synth.v \
-	  || { echo "the release's synthesis, run again with its choices written, differs from the release's netlist"; rm -f $@.new; exit 1; }; \
-	else cmp -s $(ECO_BASE)/synth_cells.txt $(B)/synth_cells.txt \
-	  || { echo "the release's synthesis with $(ECO_LIKE_OPTIONS) gives other cells than the release's"; rm -f $@.new; exit 1; }; fi
+	@$(call same_as_release,$(ECO_BASE),$(ECO_LIKE_OPTIONS)) || { rm -f $@.new; exit 1; }
 	@test -s $@.new || { echo "no operator choices written"; exit 1; }
 	@mv $@.new $@
 
@@ -916,7 +920,12 @@ $(ECO_LIKE)/synth.v: $(ECO_LIKE)/synth.stamp
 	  SYNTH_EXTRA="$(ECO_LIKE_OPTIONS)" $(ECO_SYNTH_RUN) > $(ECO_LIKE)/synth.log 2>&1 || { tail -20 $(ECO_LIKE)/synth.log; rm -f $@; exit 1; }
 	@if grep -E $(SYNTH_FATAL) $(ECO_LIKE)/synth.log; then echo "synthesis: a constraint matched nothing"; rm $@; exit 1; fi
 
-.PHONY: eco-equiv-like eco-like-probe eco-equiv-probe cone-cells-bad
+.PHONY: eco-equiv-like eco-like-probe eco-equiv-probe cone-cells-bad eco-base-bad
+# The patched synthesis in place of the rerun must fail both comparisons.
+eco-base-bad: $(E)/synth.v $(B)/synth.v
+	@if ( $(call same_as_release,$(E)) ); then echo "the comparison passed the patched netlist"; exit 1; fi
+	@if ( $(call same_as_release,$(E),-bad) ); then echo "the comparison passed the patched netlist's cells"; exit 1; fi
+	@echo "the rerun's comparison failed on the patched netlist, as it should"
 # sign-off's equiv check alone, with files.synth replaced: run name, netlist
 define equiv_against
 	@mkdir -p $(S); sed -e 's|^synth = .*|synth = "$(2)"|' $(SIGNOFF_CONFIG) > $(S)/$(1).toml

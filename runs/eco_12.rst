@@ -38,7 +38,8 @@ synthesis of the patched RTL                operators built as the      equiv ch
 
 Attempt 2 runs the release's synthesis once more with its operator choices written
 (``report_choices``); that run gave a netlist equal byte for byte to the release's, so
-the choices are those of the netlist under the ECO's database. The patched RTL is then
+the choices are those of the netlist under the ECO's database (the comparison failed
+on the patched netlist in place of the rerun, ``make eco-base-bad``). The patched RTL is then
 built with ``synthesize -like`` on those choices (tools/eco_synth.tcl wraps the
 release's script unchanged). Synthesis followed 224 of the 288 operators; the 64 that
 it built anew are as many as the element products, and their entries carry new keys

@@ -198,7 +198,7 @@ views and sign-off at release 1.4's database with signoff/dunajec_bf.toml. Other
 targets: `synth`, `synth-units`, `place`, `route`, `final`, `eco-sources`,
 `eco-layout`, `eco-equiv`, `eco-equiv-unpatched`, `eco-picture`, `eco-equiv-like`
 (with `ECO_LIKE_OPTIONS` for further synthesis options), `eco-like-probe`,
-`eco-equiv-probe`, `cone-cells-bad`, `gds`, `views`,
+`eco-equiv-probe`, `cone-cells-bad`, `eco-base-bad`, `gds`, `views`,
 `views-bad`, `views-update`, `clock-insertion`, `clock-table`, `scan-shift`,
 `reset-xcheck`, `mode-switch`, `memory-scramble`, `mutant-answers`, `picture`,
 `layout-picture`, `unit-picture`, `power-wide`, `power-narrow`, `power-wide-window`,
