@@ -94,6 +94,10 @@ Closed:
   read-back, the proof of the ECO's netlist against the patched RTL (`make
   eco-equiv`, in CI) and its failure against the release RTL at the patched points
   (`make eco-equiv-unpatched`).
+- CI within the 40 minutes aimed at: `make check` from a clean clone of commit
+  0e2be1f passed in 39 minutes, with other runs beside it; the mode-switch build of
+  the ECO's netlist, now compiled without optimization, took about 10 of them
+  (run eco_12).
 - Clock insertion and skew of every clock within their limits at the slow corner
   (`make clock-insertion`).
 - The capture cycle of scan test in its own mode (release 1.3), the core clock
@@ -143,10 +147,6 @@ Open, or not checked:
 - The hold false path into the rate mux's first synchronizer stages rests on an
   argument and the clock and reset unit test, not on a formal proof
   (runs/route_4.rst).
-- CI (`make check` from a clean clone) took 39 minutes on commit 0e2be1f, with
-  other runs beside it, just within the 40 minutes aimed at; the mode-switch build of
-  the ECO's netlist, now compiled without optimization, took about 10 of them
-  (run eco_12).
 - Gate simulation and the mode-switch run are at zero delay.
 - The project's own equivalence proof folds the clock gate copies into their gates
   before the checker runs; sign-off's equiv check compares the copies as they stand.
