@@ -50,7 +50,8 @@ element products anew once the register is added, while against a copy with the
 version change alone, whose products it built as the release did, the check decided
 every product. The density rules on the ECO's GDS gave release 1.4's figures, and the
 netlist simulator now compiles without optimization, which took CI from 71 to 39
-minutes.
+minutes. ``make release`` on the ECO's database passed every bar, the record
+included, but equiv.
 
 Release 1.4
 -----------

@@ -130,13 +130,33 @@ runs of this record beside it, ended ``26 passed, 0 failed`` in 39 minutes 9 sec
 function 621 s; flow 496 s; eco-equiv-unpatched 207 s), against 4,236 s on commit
 ebf797f.
 
+The release bars
+----------------
+
+``make release SIGNOFF_FLAGS="-j 8"`` on the same database in the working tree, at
+commit 500ebe7, took 69 minutes::
+
+    PASS  frozen       7 of 7 items passed, 530 s
+    PASS  drc          3 of 3 items passed, 1851 s
+    PASS  rtl          7 of 7 items passed, 3206 s
+    ERROR equiv        5 of 6 items passed, 4113 s
+            error registers: 258 of 29899 registers' next states are undecided: ...
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL dunajec_bf_eco (not signed off): 31 passed; failed: equiv;
+             not applicable: levels, faults
+
+Every bar but equiv passed, the record among them: the run's main figures lie within
+2% of run eco_11's rows in runs/signoff.csv (setup +0.170 ns, hold +0.067 ns, W
+231.1 mW, clock 59.7 mW, 13 cells added, 44 nets rerouted). Under the release bars a
+pending row does not hold an item open, so equiv fails the release. The release run
+leaves out the kit's extra DRC rules at this size; run eco_11 ran them.
+
 What failed or went unchecked
 -----------------------------
 
 - Sign-off's equiv check against the synthesis of the patched RTL still fails, after
-  three attempts; release 1.5 is not signed off, and ``make release`` was not run to
-  a pass.
+  three attempts; release 1.5 is not signed off, and ``make release`` fails on it
+  alone.
 - The key that synthesis gives an operator is not documented; the cause named above
   rests on the three builds and the probe.
-- ``make release`` on the ECO's database was started in the working tree; its result
-  is not yet recorded here.

@@ -30,3 +30,4 @@ eco_11,functional ECO on route_10's routed database (revision 0x02: CTRL.FAULT_I
 eco_12a,sign-off equiv alone on eco_11's database against a synthesis of the patched RTL that follows release 1.4's operator choices (224 of 288 operators followed; 256 registers undecided),,,,,,,74447b6
 eco_12b,sign-off equiv alone on eco_11's database against the same with made-up names by content (224 of 288 followed; 256 registers undecided),,,,,,,74447b6
 eco_12c,sign-off equiv alone on eco_11's database against a version-only copy built the same way (288 of 288 followed; every product decided; fails only at irq_level and read_data[6]),,,,,,,74447b6
+eco_12d,make release on eco_11's database (SIGNOFF FAIL on equiv alone: 258 registers undecided; 31 checks passed; record 18 of 18),0.170,0.000,0.067,,0,2893043,500ebe7

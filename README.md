@@ -118,7 +118,8 @@ Open, or not checked:
   the release did, the check decides every product in 136 s (`make eco-equiv-probe`).
   The project's own proof (`make eco-equiv`) proves the ECO's netlist equal to the
   patched RTL in full, and sign-off's rtl check passes. Every other check of run
-  eco_11 passed. `make release` was not run, since its bars allow nothing open.
+  eco_11 passed. `make release` on the same database (run eco_12) passed every bar,
+  the record included, but equiv.
 - The proof against the release RTL shows the failing points at `irq` (the new
   register) and at the ID version bits; bit 6 of CTRL is not reached by it, since
   the proof stops at the ID bits first whatever inputs are held.
