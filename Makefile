@@ -920,7 +920,7 @@ $(ECO_LIKE)/synth.v: $(ECO_LIKE)/synth.stamp
 	  SYNTH_EXTRA="$(ECO_LIKE_OPTIONS)" $(ECO_SYNTH_RUN) > $(ECO_LIKE)/synth.log 2>&1 || { tail -20 $(ECO_LIKE)/synth.log; rm -f $@; exit 1; }
 	@if grep -E $(SYNTH_FATAL) $(ECO_LIKE)/synth.log; then echo "synthesis: a constraint matched nothing"; rm $@; exit 1; fi
 
-.PHONY: eco-equiv-like eco-like-probe eco-equiv-probe cone-cells-bad eco-base-bad
+.PHONY: eco-equiv-like eco-like-probe eco-equiv-probe eco-equiv-probe-bad cone-cells-bad eco-base-bad
 # The patched synthesis in place of the rerun must fail both comparisons.
 eco-base-bad: $(E)/synth.v $(B)/synth.v
 	@if ( $(call same_as_release,$(E)) ); then echo "the comparison passed the patched netlist"; exit 1; fi
@@ -950,12 +950,27 @@ eco-like-probe: $(E)/base/choices.txt $(E)/synth.v $(E)/like/synth.v $(E)/final.
 	python3 scripts/cone_cells.py --registers $(PRODUCTS) release=$(B)/synth.v version_only=$(ECO_PROBE)/synth.v \
 	  patched=$(E)/synth.v patched_like=$(E)/like/synth.v release_routed=$(B)/final.v eco_routed=$(E)/final.v | tee $(ECO_PROBE)/cones.txt; exit $${PIPESTATUS[0]}
 
-# The equiv check of the ECO's netlist against the version-only copy: it must
-# fail at the ECO's own points, and shows whether the products, whose
-# operators that build followed, are decided.
-eco-equiv-probe: $(E)/final.odb $(ECO_DESIGN)
+# The equiv check of the ECO's netlist against the version-only copy, whose
+# products that build made as the release's: it must fail, and its points
+# that are not proved must be exactly those of eco/probe_points.txt, the
+# fault term, CTRL bit 6 and the new register, with every product decided.
+# eco-equiv-probe-bad holds the points of eco-equiv-like's run to that list.
+PROBE_POINTS = sort $(1) | diff - eco/probe_points.txt > $(S)/$(2).diff \
+	  && echo "PASS $(2): the points not proved are those of eco/probe_points.txt" \
+	  || { echo "FAIL $(2): the points not proved differ from eco/probe_points.txt ($(S)/$(2).diff)"; exit 1; }
+
+eco-equiv-probe: $(E)/final.odb $(ECO_DESIGN) eco/probe_points.txt
 	@test -f $(ECO_PROBE)/synth.v || { echo "eco-equiv-probe: run make eco-like-probe first"; exit 1; }
-	$(call equiv_against,equiv_probe,$(ECO_PROBE)/synth.v)
+	@mkdir -p $(S); sed -e 's|^synth = .*|synth = "$(ECO_PROBE)/synth.v"|' $(SIGNOFF_CONFIG) > $(S)/equiv_probe.toml
+	@grep -q '^synth = "$(ECO_PROBE)/synth.v"' $(S)/equiv_probe.toml || { echo "equiv_probe: $(SIGNOFF_CONFIG) names no files.synth to replace"; exit 1; }
+	$(PIN) signoff run $(S)/equiv_probe.toml -D flow=$(E) -j $(THREADS) --only equiv --out $(S)/equiv_probe | tee $(S)/equiv_probe.txt; \
+	  if [ $${PIPESTATUS[0]} = 0 ]; then echo "eco-equiv-probe: the check passed a netlist without the ECO"; exit 1; fi
+	@$(call PROBE_POINTS,$(S)/equiv_probe/equiv/points.txt,equiv_probe)
+
+eco-equiv-probe-bad: eco/probe_points.txt
+	@test -f $(S)/equiv_like/equiv/points.txt || { echo "eco-equiv-probe-bad: run make eco-equiv-like first"; exit 1; }
+	@if ( $(call PROBE_POINTS,$(S)/equiv_like/equiv/points.txt,equiv_probe_bad) ); then exit 1; \
+	else echo "the points of eco-equiv-like's run failed the list, as they should"; fi
 
 # The cone count must refuse a pattern that names no register.
 cone-cells-bad: $(B)/synth.v scripts/cone_cells.py

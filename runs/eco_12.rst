@@ -66,7 +66,12 @@ copy::
             note: 1 registers of the final netlist have no partner: u_reg_bank.fault_irq_en
 
 Every product register was decided, in 136 s, and the check failed only where the copy
-lacks the ECO's function (the fault term of ``irq``, CTRL bit 6 and its register). So
+lacks the ECO's function (the fault term of ``irq``, CTRL bit 6 and its register).
+The target now holds the points that the check leaves unproved to exactly those three
+(eco/probe_points.txt), and ``make eco-equiv-probe-bad`` gives that comparison the
+points of attempt 2's run, which it refuses. This also shows the CTRL bit 6 point
+that the project's proof against the release RTL does not reach (run eco_11,
+"Equivalence against the release RTL"). So
 the check proves the products whenever synthesis builds them as the release did, and
 fails them when it builds them anew. What makes synthesis draw them anew is the added
 register: the copy with the version change alone kept all 288 operators, the patched

@@ -122,7 +122,10 @@ Open, or not checked:
   the record included, but equiv.
 - The proof against the release RTL shows the failing points at `irq` (the new
   register) and at the ID version bits; bit 6 of CTRL is not reached by it, since
-  the proof stops at the ID bits first whatever inputs are held.
+  the proof stops at the ID bits first whatever inputs are held. Sign-off's equiv
+  check of the ECO's netlist against the version-only copy does reach it: the only
+  points that it leaves unproved are `irq_level`, `read_data[6]` and the new
+  register (`make eco-equiv-probe`, run eco_12).
 - The ECO's router moved a few segments of six nets that the patch does not touch,
   next to the new cells, one of them a local clock leaf (runs/eco_11.rst).
 - The frozen bench's check "irq high with CTRL.IRQ_EN clear" has a same-edge race when
@@ -199,7 +202,7 @@ views and sign-off at release 1.4's database with signoff/dunajec_bf.toml. Other
 targets: `synth`, `synth-units`, `place`, `route`, `final`, `eco-sources`,
 `eco-layout`, `eco-equiv`, `eco-equiv-unpatched`, `eco-picture`, `eco-equiv-like`
 (with `ECO_LIKE_OPTIONS` for further synthesis options), `eco-like-probe`,
-`eco-equiv-probe`, `cone-cells-bad`, `eco-base-bad`, `gds`, `views`,
+`eco-equiv-probe`, `eco-equiv-probe-bad`, `cone-cells-bad`, `eco-base-bad`, `gds`, `views`,
 `views-bad`, `views-update`, `clock-insertion`, `clock-table`, `scan-shift`,
 `reset-xcheck`, `mode-switch`, `memory-scramble`, `mutant-answers`, `picture`,
 `layout-picture`, `unit-picture`, `power-wide`, `power-narrow`, `power-wide-window`,
