@@ -67,7 +67,7 @@ copy::
 
 Every product register was decided, in 136 s, and the check failed only where the copy
 lacks the ECO's function (the fault term of ``irq``, CTRL bit 6 and its register).
-The target now holds the points that the check leaves unproved to exactly those three
+The target's own run, at commit a641fe2, gave the same points in 156 s. It now holds the points that the check leaves unproved to exactly those three
 (eco/probe_points.txt), and ``make eco-equiv-probe-bad`` gives that comparison the
 points of attempt 2's run, which it refuses. This also shows the CTRL bit 6 point
 that the project's proof against the release RTL does not reach (run eco_11,

@@ -21,7 +21,8 @@ clock's wires with the distribution from the scan mux to the 16 taps (`make
 tree-picture`), and doc/placed.png and doc/placed_units.png the placement.
 
 The current release is 1.5, revision 0x02 of the block, which adds the stream-fault
-interrupt `CTRL.FAULT_IRQ_EN` by an ECO on release 1.4's routed database. The
+interrupt `CTRL.FAULT_IRQ_EN` by an ECO on release 1.4's routed database. It is not
+signed off (below); release 1.4, commit cdf7772, is the last release that is. The
 release notes of 1.0 to 1.5 are in doc/release_notes.rst.
 
 ## Targets and results
@@ -33,8 +34,9 @@ whole sign-off with the ECO's configuration and the kit's extra DRC rules on the
 ECO's DEF and GDS, then the project's own checks on the same database. Timing is
 sign-off's, extracted at each corner, with 5% OCV. Sign-off ended SIGNOFF FAIL on one
 check (equiv, below); every other check passed. The further equivalence attempts and
-the density rules on the ECO's GDS are run eco_12's (runs/eco_12.rst), on the same
-database.
+the density rules on the ECO's GDS and the release bars are run eco_12's
+(runs/eco_12.rst), on the same database, in the working tree at commits 74447b6 to
+a641fe2; CI's time is from a clean clone of commit 0e2be1f.
 
 | target | specification | measured | source |
 |---|---|---|---|
