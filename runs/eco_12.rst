@@ -23,18 +23,21 @@ check's search, stopped at 50,000 conflicts a point, can't decide.
 Attempts
 --------
 
-==========================================  ==========================  =====================
-synthesis of the patched RTL                operators built as the      equiv check
-                                            release's (FLOW-063)
-==========================================  ==========================  =====================
-1. as the release (run eco_11,              (not asked)                 258 of 29,899
-   ``build/eco/synth.v``)                                               undecided (2,995 s)
-2. following the release's operator         224 of 288                  256 of 29,899
-   choices (``make eco-equiv-like``)                                    undecided (2,482 s)
-3. as 2, with made-up names by content in   224 of 288                  256 of 29,899
-   both runs (``make eco-equiv-like                                     undecided (2,503 s)
-   ECO_LIKE_OPTIONS=-content_names``)
-==========================================  ==========================  =====================
+=============================================  ===================  ====================
+synthesis of the patched RTL                   operators built as   equiv check
+                                               the release's
+                                               (FLOW-063)
+=============================================  ===================  ====================
+1. as the release (run eco_11)                 (not asked)          258 of 29,899
+                                                                    undecided (2,995 s)
+2. following the release's operator choices    224 of 288           256 of 29,899
+   (run eco_12a)                                                    undecided (2,482 s)
+3. as 2, with made-up names by content in      224 of 288           256 of 29,899
+   both runs (run eco_12b)                                          undecided (2,503 s)
+=============================================  ===================  ====================
+
+Attempt 1 is ``build/eco/synth.v``, attempt 2 ``make eco-equiv-like``, and attempt 3
+``make eco-equiv-like ECO_LIKE_OPTIONS=-content_names``.
 
 Attempt 2 runs the release's synthesis once more with its operator choices written
 (``report_choices``); that run gave a netlist equal byte for byte to the release's, so
