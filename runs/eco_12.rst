@@ -136,7 +136,10 @@ now compiles at ``-O0`` (tools/tools.mk).
 runs of this record beside it, ended ``26 passed, 0 failed`` in 39 minutes 9 seconds
 (mode-switch 704 s, of which the build took about 10 minutes at eight threads;
 function 621 s; flow 496 s; eco-equiv-unpatched 207 s), against 4,236 s on commit
-ebf797f.
+ebf797f. A second clean clone, of commit a505837, with nothing else running, ended
+``26 passed, 0 failed`` in 39 minutes 29 seconds (mode-switch 703 s), and its build
+gave the ECO's final DEF (sha256 6292ff4c...) and run route_10's DEF (bef46f8b...)
+byte for byte.
 
 The release bars
 ----------------

@@ -36,7 +36,7 @@ sign-off's, extracted at each corner, with 5% OCV. Sign-off ended SIGNOFF FAIL o
 check (equiv, below); every other check passed. The further equivalence attempts and
 the density rules on the ECO's GDS and the release bars are run eco_12's
 (runs/eco_12.rst), on the same database, in the working tree at commits 74447b6 to
-a641fe2; CI's time is from a clean clone of commit 0e2be1f.
+a641fe2; CI's time is from a clean clone of commit a505837.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -97,8 +97,9 @@ Closed:
   eco-equiv`, in CI) and its failure against the release RTL at the patched points
   (`make eco-equiv-unpatched`).
 - CI within the 40 minutes aimed at: `make check` from a clean clone of commit
-  0e2be1f passed in 39 minutes, with other runs beside it; the mode-switch build of
-  the ECO's netlist, now compiled without optimization, took about 10 of them
+  a505837 passed in 39 minutes 29 seconds (26 passed, 0 failed), and rebuilt the
+  ECO's final DEF and run route_10's byte for byte; the mode-switch build of the
+  ECO's netlist, now compiled without optimization, took about 10 minutes of it
   (run eco_12).
 - Clock insertion and skew of every clock within their limits at the slow corner
   (`make clock-insertion`).
