@@ -35,6 +35,12 @@ EQUIV_RUN = $(PIN) tools/equiv.sh
 PNR_FATAL = 'STA-0(36[0-9]|47[0-9])|STA-3294|not found'
 SYNTH_FATAL = 'SDC-002'
 
+# The synthesis log's count of operators built as a choices file told, as
+# "N of M" (empty where the log has no such line), and the number of
+# entries of choices file $(1) whose keys choices file $(2) lacks.
+like_followed = sed -n -E 's/.*\[FLOW-063\] ([0-9]+ of [0-9]+) operators.*/\1/p' $(1)
+like_new_keys = awk 'NR==FNR {k[$$1]; next} !($$1 in k)' $(2) $(1) | wc -l
+
 # Lines of the timer's own check that stop the flow after placement.
 PNR_UNCONSTRAINED = 'unconstrained endpoints|unclocked register'
 
