@@ -935,7 +935,8 @@ define equiv_against
 endef
 
 eco-equiv-like: $(ECO_LIKE)/synth.v $(E)/final.odb $(ECO_DESIGN)
-	@grep -E 'FLOW-063' $(ECO_LIKE)/synth.log
+	@n="$$($(call like_followed,$(ECO_LIKE)/synth.log))"; test -n "$$n" || { echo "$(ECO_LIKE)/synth.log: no count of followed operators"; exit 1; }; \
+	  echo "operators built as the release's: $$n"
 	$(call equiv_against,equiv_$(notdir $(ECO_LIKE)),$(ECO_LIKE)/synth.v)
 
 ECO_PROBE := $(E)/like_probe
@@ -946,9 +947,45 @@ eco-like-probe: $(E)/base/choices.txt $(E)/synth.v $(E)/like/synth.v $(E)/final.
 	$(ECO_SYNTH_ENV) SYNTH_FILES="$(subst rtl/reg_bank.sv,$(ECO_PROBE)/rtl/reg_bank.sv,$(RTL_FILES))" SYNTH_OUT=$(ECO_PROBE) \
 	  SYNTH_CHOICES= SYNTH_LIKE=$(E)/base/choices.txt $(ECO_SYNTH_RUN) > $(ECO_PROBE)/synth.log 2>&1 \
 	  || { tail -20 $(ECO_PROBE)/synth.log; exit 1; }
-	@grep -E 'FLOW-063' $(ECO_PROBE)/synth.log
+	@n="$$($(call like_followed,$(ECO_PROBE)/synth.log))"; test -n "$$n" || { echo "$(ECO_PROBE)/synth.log: no count of followed operators"; exit 1; }; \
+	  echo "operators built as the release's: $$n"
 	python3 scripts/cone_cells.py --registers $(PRODUCTS) release=$(B)/synth.v version_only=$(ECO_PROBE)/synth.v \
 	  patched=$(E)/synth.v patched_like=$(E)/like/synth.v release_routed=$(B)/final.v eco_routed=$(E)/final.v | tee $(ECO_PROBE)/cones.txt; exit $${PIPESTATUS[0]}
+
+# Which part of the ECO's change makes synthesis build the element products
+# anew: copies of the register bank that each take one part of the change,
+# or spell the read-back otherwise (scripts/like_variants.py), each built
+# following the release's operator choices. The table gives each copy's
+# count of operators built as the release's, and how many entries of its
+# choices carry keys that the release's lack (two entries an operator).
+ECO_VARIANTS := $(E)/like_variants
+LIKE_VARIANTS ?= patched version_only no_readback no_fault_term term_on_irq_en readback_after_case \
+	readback_or readback_bit7 readback_irq_en row8_irq_en row8_constant
+.PHONY: eco-like-variants like-variants-bad
+eco-like-variants: $(E)/base/choices.txt $(ECO_DESIGN) scripts/like_variants.py
+	@rm -rf $(ECO_VARIANTS) && mkdir -p $(ECO_VARIANTS)
+	python3 scripts/like_variants.py --release rtl/reg_bank.sv --patched $(E)/src/rtl/reg_bank.sv --out $(ECO_VARIANTS)
+	@printf '%-20s %-11s %s\n' copy followed new_keys > $(ECO_VARIANTS)/table.txt
+	@set -e; for v in $(LIKE_VARIANTS); do \
+	  d=$(ECO_VARIANTS)/$$v; mkdir -p $$d; test -f $(ECO_VARIANTS)/$$v.sv || { echo "no copy $$v"; exit 1; }; \
+	  echo "synthesis of copy $$v"; \
+	  $(ECO_SYNTH_ENV) SYNTH_FILES="$(subst rtl/reg_bank.sv,$(ECO_VARIANTS)/$$v.sv,$(RTL_FILES))" SYNTH_OUT=$$d \
+	    SYNTH_CHOICES=$$d/choices.txt SYNTH_LIKE=$(E)/base/choices.txt SYNTH_EXTRA= $(ECO_SYNTH_RUN) > $$d/synth.log 2>&1 \
+	    || { tail -20 $$d/synth.log; exit 1; }; \
+	  n="$$($(call like_followed,$$d/synth.log))"; test -n "$$n" || { echo "$$d/synth.log: no count of followed operators"; exit 1; }; \
+	  test -s $$d/choices.txt || { echo "$$d: no choices written"; exit 1; }; \
+	  k=$$($(call like_new_keys,$$d/choices.txt,$(E)/base/choices.txt)); \
+	  printf '%-20s %-11s %s\n' $$v "$$(echo $$n | tr ' ' _)" $$k >> $(ECO_VARIANTS)/table.txt; \
+	done
+	@cat $(ECO_VARIANTS)/table.txt
+
+# The copies must refuse a register bank whose CTRL read line is not the release's.
+like-variants-bad: $(ECO_DESIGN) scripts/like_variants.py
+	@mkdir -p $(ECO_VARIANTS)_bad
+	sed -e "s/6'd1: register_rdata =/6'd1: register_data =/" rtl/reg_bank.sv > $(ECO_VARIANTS)_bad/reg_bank.sv
+	@if python3 scripts/like_variants.py --release $(ECO_VARIANTS)_bad/reg_bank.sv --patched $(E)/src/rtl/reg_bank.sv \
+	  --out $(ECO_VARIANTS)_bad/out; then echo "like_variants took a register bank without the CTRL read line"; exit 1; \
+	else echo "like_variants refused a register bank without the CTRL read line, as it should"; fi
 
 # The equiv check of the ECO's netlist against the version-only copy, whose
 # products that build made as the release's: it must fail, and its points

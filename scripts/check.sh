@@ -83,6 +83,7 @@ if [ "${1:-}" = own ]; then
   own_checks
 else
   step eco-sources make eco-sources
+  step like-variants-bad make like-variants-bad
   step model python3 -m pytest -q model/test_model.py
   step model-eco python3 -m pytest -q build/eco/src/model/test_model.py
   step clock-reset make clock-reset-test
