@@ -46,12 +46,19 @@ shown (runs/eco_11.rst).
 Run eco_12 (runs/eco_12.rst) tried two further syntheses of the patched RTL for the
 equiv check, one that follows the release's operator choices (256 registers
 undecided) and that with made-up names by content; in each, synthesis built the 64
-element products anew once the register is added, while against a copy with the
+element products anew for the patch, while against a copy with the
 version change alone, whose products it built as the release did, the check decided
 every product. The density rules on the ECO's GDS gave release 1.4's figures, and the
 netlist simulator now compiles without optimization, which took CI from 71 to 39
 minutes. ``make release`` on the ECO's database passed every bar, the record
 included, but equiv.
+
+Run eco_13 (runs/eco_13.rst) built copies of the register bank that each take one
+part of the change: the products were built anew in each copy whose register bank
+read case gains a signal or a row (four spellings of the CTRL bit 6 read-back among
+them), and kept as the release built them with the new register and the fault term
+alone. Eco_12's account, the
+added register, is so corrected; release 1.5 stays not signed off.
 
 Release 1.4
 -----------

@@ -26,7 +26,7 @@ Attempts
 =============================================  ===================  ====================
 synthesis of the patched RTL                   operators built as   equiv check
                                                the release's
-                                               (FLOW-063)
+                                               (synthesis log)
 =============================================  ===================  ====================
 1. as the release (run eco_11)                 (not asked)          258 of 29,899
                                                                     undecided (2,995 s)
@@ -37,20 +37,21 @@ synthesis of the patched RTL                   operators built as   equiv check
 =============================================  ===================  ====================
 
 Attempt 1 is ``build/eco/synth.v``, attempt 2 ``make eco-equiv-like``, and attempt 3
-``make eco-equiv-like ECO_LIKE_OPTIONS=-content_names``.
+``make eco-equiv-like`` with ``ECO_LIKE_OPTIONS`` set to synthesis's option for names
+by content (tools/README.rst gives the command line).
 
 Attempt 2 runs the release's synthesis once more with its operator choices written
-(``report_choices``); that run gave a netlist equal byte for byte to the release's, so
+(a report of how synthesis built each operator); that run gave a netlist equal byte for byte to the release's, so
 the choices are those of the netlist under the ECO's database (the comparison failed
 on the patched netlist in place of the rerun, ``make eco-base-bad``). The patched RTL is then
-built with ``synthesize -like`` on those choices (tools/eco_synth.tcl wraps the
-release's script unchanged). Synthesis followed 224 of the 288 operators; the 64 that
+built following those choices (tools/eco_synth.tcl wraps the release's script
+unchanged). Synthesis followed 224 of the 288 operators; the 64 that
 it built anew are as many as the element products, and their entries carry new keys
 and slightly other times. The check left 256 registers undecided, all of them product
 bits.
 
 Attempt 3 tested whether those keys follow the made-up names, which shift when the
-text adds a register: with ``-content_names`` both runs name nets by what they
+text adds a register: with names by content both runs name nets by what they
 compute. The release's run gave the release's cells by type, and the patched build
 again followed 224 of 288 operators, so names are not the cause; the check again left
 256 product registers undecided.
@@ -76,13 +77,13 @@ points of attempt 2's run, which it refuses. This also shows the CTRL bit 6 poin
 that the project's proof against the release RTL does not reach (run eco_11,
 "Equivalence against the release RTL"). So
 the check proves the products whenever synthesis builds them as the release did, and
-fails them when it builds them anew. What makes synthesis draw them anew is the added
-register: the copy with the version change alone kept all 288 operators, the patched
-RTL kept 224. The element products are the one kind of operator in the design whose
-operands come from both sides of the register bank in the design's order (samples
-from the ingress before it, weights from the weight banks of the beam units after
-it); that this is
-why their keys change is an inference, not shown.
+fails them when it builds them anew. The copy with the version change alone kept all
+288 operators, the patched RTL kept 224. This record put that down to the added
+register, and named as an inference that the element products' operands come from
+both sides of the register bank in the design's order. Run eco_13 shows that
+inference wrong: a copy with the register and the fault term but without the CTRL
+bit 6 read-back keeps all 288 operators, and it is the change of the register bank's
+read case that changes the products' keys.
 
 The probe also counts the logic cells in the product registers' fan-in, by function,
 with buffers, inverters and drive strengths left out (``scripts/cone_cells.py``)::
@@ -101,8 +102,8 @@ can prove, and how an operator is planned is. ``make cone-cells-bad`` gives the 
 a pattern that names no register, which it refuses.
 
 No further well-founded attempt was found. A synthesis that keeps the products needs
-the added register to leave their keys alone, which the patch can't do while the
-register stays in the register bank, and a ``files.synth`` made other than by
+the patch to leave their keys alone, which it can't do while CTRL bit 6 reads the new
+register back (run eco_13), and a ``files.synth`` made other than by
 synthesis of the patched RTL is not what the check compares with. The item stays in
 signoff/pending as a ``tool:`` row with its best figure, 256 undecided registers
 (attempt 2); the sign-off configuration keeps the plain synthesis of run eco_11, whose
@@ -169,5 +170,6 @@ What failed or went unchecked
 - Sign-off's equiv check against the synthesis of the patched RTL still fails, after
   three attempts; release 1.5 is not signed off, and ``make release`` fails on it
   alone.
-- The key that synthesis gives an operator is not documented; the cause named above
-  rests on the three builds and the probe.
+- The key that synthesis gives an operator is not documented. The cause first named
+  here (the added register) rested on the three builds and the probe; run eco_13
+  corrected it to the CTRL read-back.

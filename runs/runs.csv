@@ -32,3 +32,4 @@ eco_12b,sign-off equiv alone on eco_11's database against the same with made-up 
 eco_12c,sign-off equiv alone on eco_11's database against a version-only copy built the same way (288 of 288 followed; every product decided; fails only at irq_level and read_data[6]),,,,,,,74447b6
 eco_12d,make release on eco_11's database (SIGNOFF FAIL on equiv alone: 258 registers undecided; 31 checks passed; record 18 of 18),0.170,0.000,0.067,,0,2893043,500ebe7
 ci_12,make check from a clean clone (26 passed; 0 failed; 39 min 29 s; ECO final DEF 6292ff4c and route_10's DEF bef46f8b rebuilt byte for byte),,,,,,,a505837
+eco_13,synthesis alone: copies of the register bank each taking one part of the ECO's change built following release 1.4's operator choices (288 of 288 followed without the CTRL bit 6 read-back; 224 with it in four spellings; 272 with a row at index 8),,,,,,,6cdf38a

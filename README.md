@@ -36,7 +36,9 @@ sign-off's, extracted at each corner, with 5% OCV. Sign-off ended SIGNOFF FAIL o
 check (equiv, below); every other check passed. The further equivalence attempts and
 the density rules on the ECO's GDS and the release bars are run eco_12's
 (runs/eco_12.rst), on the same database, in the working tree at commits 74447b6 to
-a641fe2; CI's time is from a clean clone of commit a505837.
+a641fe2; the probe of which part of the change makes synthesis build the products
+anew is run eco_13's (runs/eco_13.rst, commit 6cdf38a); CI's time is from a clean
+clone of commit a505837.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -115,8 +117,13 @@ Open, or not checked:
   synthesized multipliers, and the synthesis of the patched RTL, which built them in
   another structure; it stands in signoff/pending as a `tool:` row. Three syntheses
   of the patched RTL were tried (run eco_12): as the release (258 undecided), following
-  the release's operator choices (256), and that with made-up names by content (256); the
-  added register makes synthesis build the 64 element products anew in each. Against
+  the release's operator choices (256), and that with made-up names by content (256);
+  synthesis builds the 64 element products anew in each. Run eco_13 found the cause in
+  the CTRL bit 6 read-back, not in the added register: built the same way, copies with
+  the register and the fault term but no read-back keep every operator as the release
+  built it, while each change of the register bank's read case by a signal or a row
+  that was tried (four spellings of the read-back among them) gave products new keys;
+  how synthesis makes the keys is not documented. Against
   a copy whose only change is the version constant, whose products synthesis built as
   the release did, the check decides every product in 136 s (`make eco-equiv-probe`).
   The project's own proof (`make eco-equiv`) proves the ECO's netlist equal to the
@@ -205,7 +212,8 @@ views and sign-off at release 1.4's database with signoff/dunajec_bf.toml. Other
 targets: `synth`, `synth-units`, `place`, `route`, `final`, `eco-sources`,
 `eco-layout`, `eco-equiv`, `eco-equiv-unpatched`, `eco-picture`, `eco-equiv-like`
 (with `ECO_LIKE_OPTIONS` for further synthesis options), `eco-like-probe`,
-`eco-equiv-probe`, `eco-equiv-probe-bad`, `cone-cells-bad`, `eco-base-bad`, `gds`, `views`,
+`eco-equiv-probe`, `eco-equiv-probe-bad`, `eco-like-variants`, `like-variants-bad`,
+`cone-cells-bad`, `eco-base-bad`, `gds`, `views`,
 `views-bad`, `views-update`, `clock-insertion`, `clock-table`, `scan-shift`,
 `reset-xcheck`, `mode-switch`, `memory-scramble`, `mutant-answers`, `picture`,
 `layout-picture`, `unit-picture`, `power-wide`, `power-narrow`, `power-wide-window`,
