@@ -57,8 +57,17 @@ Run eco_13 (runs/eco_13.rst) built copies of the register bank that each take on
 part of the change: the products were built anew in each copy whose register bank
 read case gains a signal or a row (four spellings of the CTRL bit 6 read-back among
 them), and kept as the release built them with the new register and the fault term
-alone. Eco_12's account, the
-added register, is so corrected; release 1.5 stays not signed off.
+alone. Eco_12's account, the added register, is so corrected.
+
+Run eco_14 (runs/eco_14.rst) is release 1.5's run of record: ``make signoff
+SIGNOFF_FLAGS="--record -j 8"`` from a clean clone of commit 80db83d, build/ empty,
+rebuilt run route_10's final DEF and the ECO's byte for byte and ended **SIGNOFF
+OPEN**: 30 checks passed with the frozen check judged and the kit's extra DRC rules
+run, equiv open on its listed miss (258 product registers undecided), the project's
+own checks 15 passed and 0 failed, every damaged view refused. ``make release`` on the
+same database passed 31 checks, the record among them, and failed on equiv alone, so
+release 1.5 stays not signed off. A clean clone of release 1.4's commit cdf7772 still
+builds its own final DEF byte for byte.
 
 Release 1.4
 -----------

@@ -33,3 +33,7 @@ eco_12c,sign-off equiv alone on eco_11's database against a version-only copy bu
 eco_12d,make release on eco_11's database (SIGNOFF FAIL on equiv alone: 258 registers undecided; 31 checks passed; record 18 of 18),0.170,0.000,0.067,,0,2893043,500ebe7
 ci_12,make check from a clean clone (26 passed; 0 failed; 39 min 29 s; ECO final DEF 6292ff4c and route_10's DEF bef46f8b rebuilt byte for byte),,,,,,,a505837
 eco_13,synthesis alone: copies of the register bank each taking one part of the ECO's change built following release 1.4's operator choices (288 of 288 followed without the CTRL bit 6 read-back; 224 with it in four spellings; 272 with a row at index 8),,,,,,,6cdf38a
+eco_14a,make signoff --record from a clean clone (SIGNOFF OPEN: 30 checks passed; equiv open on its listed miss with 258 registers undecided; extra DRC rules run; own checks 15 passed 0 failed; route_10's and the ECO's final DEFs rebuilt byte for byte),0.170,0.000,0.067,,0,2893043,80db83d
+eco_14b,make release on eco_14a's database (SIGNOFF FAIL on equiv alone: 258 registers undecided; 31 checks passed; record 18 of 18),0.170,0.000,0.067,,0,2893043,80db83d
+eco_14c,make final from a clean clone of release 1.4's commit (route_10's final DEF bef46f8b rebuilt byte for byte in 5 min),,,,,,,cdf7772
+ci_14,.ci/run from a clean clone (27 passed; 0 failed; 31 min 37 s; ECO final DEF 6292ff4c and route_10's DEF bef46f8b rebuilt byte for byte),,,,,,,80db83d

@@ -33,12 +33,16 @@ final DEF byte for byte), applied the ECO, synthesized the patched RTL, and ran 
 whole sign-off with the ECO's configuration and the kit's extra DRC rules on the
 ECO's DEF and GDS, then the project's own checks on the same database. Timing is
 sign-off's, extracted at each corner, with 5% OCV. Sign-off ended SIGNOFF FAIL on one
-check (equiv, below); every other check passed. The further equivalence attempts and
+check (equiv, below); every other check passed. Run eco_14 (runs/eco_14.rst) repeated
+that from a clean clone of commit 80db83d, with the equiv miss in signoff/pending:
+SIGNOFF OPEN, 30 checks passed and equiv open, the same sign-off figures byte for
+byte, own checks 15 passed and 0 failed; its release bars
+(`make release`) passed 31 checks, the record among them, and failed on equiv alone. The further equivalence attempts and
 the density rules on the ECO's GDS and the release bars are run eco_12's
 (runs/eco_12.rst), on the same database, in the working tree at commits 74447b6 to
 a641fe2; the probe of which part of the change makes synthesis build the products
 anew is run eco_13's (runs/eco_13.rst, commit 6cdf38a); CI's time is from a clean
-clone of commit a505837.
+clone of commit 80db83d (run eco_14).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -87,7 +91,9 @@ Closed:
   (`make mutant-answers`); none lies in the new logic.
 - The flow from synthesis through floorplan, scan, placement, clock trees, routing
   and GDS, rebuilt from a clean checkout to run route_10's final DEF byte for byte,
-  and the ECO on it (run eco_11), with the hand-off views of the ECO's database.
+  and the ECO on it (runs eco_11 and eco_14), with the hand-off views of the ECO's
+  database. A clean clone of release 1.4's commit cdf7772 still builds its own final
+  DEF byte for byte (run eco_14).
 - The ECO's own targets: 0 cells moved, 13 cells added (at most 100), 44 nets
   rerouted (at most 1,232), setup and hold met in four modes at every corner,
   `core_n` at 2.811 ns, W power and clock power and N's clock power ratio within
@@ -98,11 +104,11 @@ Closed:
   read-back, the proof of the ECO's netlist against the patched RTL (`make
   eco-equiv`, in CI) and its failure against the release RTL at the patched points
   (`make eco-equiv-unpatched`).
-- CI within the 40 minutes aimed at: `make check` from a clean clone of commit
-  a505837 passed in 39 minutes 29 seconds (26 passed, 0 failed), and rebuilt the
+- CI within the 40 minutes aimed at: `.ci/run` from a clean clone of commit 80db83d
+  passed in 31 minutes 37 seconds (27 passed, 0 failed; run eco_14), and rebuilt the
   ECO's final DEF and run route_10's byte for byte; the mode-switch build of the
-  ECO's netlist, now compiled without optimization, took about 10 minutes of it
-  (run eco_12).
+  ECO's netlist, compiled without optimization since run eco_12, takes about 10
+  minutes of it.
 - Clock insertion and skew of every clock within their limits at the slow corner
   (`make clock-insertion`).
 - The capture cycle of scan test in its own mode (release 1.3), the core clock
@@ -129,7 +135,9 @@ Open, or not checked:
   The project's own proof (`make eco-equiv`) proves the ECO's netlist equal to the
   patched RTL in full, and sign-off's rtl check passes. Every other check of run
   eco_11 passed. `make release` on the same database (run eco_12) passed every bar,
-  the record included, but equiv.
+  the record included, but equiv. Run eco_14, from a clean clone of commit 80db83d,
+  gave SIGNOFF OPEN with equiv the one open check and the release bars failing on it
+  alone.
 - The proof against the release RTL shows the failing points at `irq` (the new
   register) and at the ID version bits; bit 6 of CTRL is not reached by it, since
   the proof stops at the ID bits first whatever inputs are held. Sign-off's equiv
