@@ -5,17 +5,13 @@ SHELL := /bin/bash
 TOP   := dunajec_bf
 BEAMS ?= 8
 B     ?= build/flow
-# the routed database that the checks, views and sign-off take: the ECO's
-E     := build/eco
-F     ?= $(E)
-ECO_PATCHES := eco/reg_bank.patch $(wildcard eco/dunajec_bf_tb.patch eco/dunajec_model.patch eco/reset_xcheck_tb.patch)
-ECO_PATCHED := rtl/reg_bank.sv $(if $(wildcard eco/dunajec_bf_tb.patch),tb/dunajec_bf_tb.sv) \
-               $(if $(wildcard eco/dunajec_model.patch),model/dunajec_model.py)
-ECO_DESIGN  := $(E)/design.json
-# the model's tests and case writer go with its copy, and the own checks'
-# benches that read the version with the design
-ECO_TESTS   := $(if $(wildcard eco/reset_xcheck_tb.patch),tests/reset_xcheck_tb.sv)
-ECO_COPIED  := $(ECO_PATCHED) $(ECO_TESTS) $(if $(wildcard eco/dunajec_model.patch),model/test_model.py model/make_cases.py)
+# the routed database that the checks, views and sign-off take
+F     ?= $(B)
+# The top-level bench is frozen: its changes are a patch that applies to a
+# copy in $(P), whose design description the checks and sign-off take.
+P     := build/bench
+BENCH_PATCH  := tb/dunajec_bf_tb.patch
+BENCH_DESIGN := $(P)/design.json
 S     := build/signoff
 
 # KIT AND PLATFORM VIEWS
@@ -44,21 +40,19 @@ PNR_RUN := LIBS="$(LIBERTY_FILES)" $(PNR_RUN)
 DESIGN    ?= design.json
 RTL_FILES  = $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN)))
 
-# The checks of a routed database take the sources that it was built from:
-# the ECO's patched copies with the ECO's database, which make eco-sources
+# The checks take the RTL with the patched bench, which make bench-sources
 # writes first.
-ECO_CHECKED    := $(filter $(E),$(F))
-CHECK_DESIGN   := $(if $(ECO_CHECKED),$(ECO_DESIGN),$(DESIGN))
+CHECK_DESIGN   := $(BENCH_DESIGN)
 DESIGN_FIELD    = $(if $(wildcard $(CHECK_DESIGN)),$(shell python3 -c 'import json,sys; print(" ".join(eval("json.load(open(sys.argv[1]))" + sys.argv[2])))' $(CHECK_DESIGN) '$(1)'))
 CHECK_RTL       = $(call DESIGN_FIELD,["files"])
 CHECK_BENCH     = $(call DESIGN_FIELD,["bench"]["files"])
-CHECK_SOURCES   = @test -n "$(CHECK_RTL)" -a -n "$(CHECK_BENCH)" || { echo "no sources in $(CHECK_DESIGN): run make eco-sources"; exit 1; }
-SIGNOFF_CONFIG := signoff/$(TOP)$(if $(ECO_CHECKED),_eco).toml
+CHECK_SOURCES   = @test -n "$(CHECK_RTL)" -a -n "$(CHECK_BENCH)" || { echo "no sources in $(CHECK_DESIGN): run make bench-sources"; exit 1; }
+SIGNOFF_CONFIG := signoff/$(TOP).toml
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .PHONY: all check unit-test synth synth-units floorplan place congestion picture unit-picture early check-floorplan check-floorplan-bad clock-reset-test \
         clock-tree route eco final gds layout-picture gate-copies-bad clock-insertion clock-insertion-bad clock-table clock-table-bad routed-checks equiv \
-        signoff release ci FORCE
+        signoff release ci bench-sources FORCE
 all: place
 
 # CONTENT STAMPS
@@ -201,7 +195,6 @@ $(1)/final.gds: $(1)/gds.stamp
 	tail -1 $(1)/stream_gds.log
 endef
 $(eval $(call gds_rule,$(B)))
-$(eval $(call gds_rule,$(E)))
 
 gds: $(F)/final.gds
 
@@ -354,12 +347,8 @@ views-bad: $(V)/work/readback.ok
 early: $(B)/placed.ok
 	signoff run signoff/$(TOP).toml --early $(B)/placed.def --out $(S)/early
 
-# The ECO's routed DEF keeps the release's placement and adds its cells and
-# scan flop, so the check reads it in place of the placed DEF.
-FLOORPLAN_DEF = $(if $(ECO_CHECKED),$(F)/final.def,$(B)/placed.def)
-
-check-floorplan: $(B)/detail_place.odb $(if $(ECO_CHECKED),$(F)/final.odb)
-	FLOW_DIR=$(B) PLACED=$(FLOORPLAN_DEF) $(PNR_RUN) scripts/check_floorplan.tcl
+check-floorplan: $(B)/detail_place.odb
+	FLOW_DIR=$(B) PLACED=$(B)/placed.def $(PNR_RUN) scripts/check_floorplan.tcl
 
 # A deliberately bad placement must fail the same check.
 check-floorplan-bad: $(B)/detail_place.odb
@@ -527,9 +516,7 @@ routed-checks: $(foreach mode,$(MODES),$(F)/routed_$(mode).txt) scripts/check_ro
 
 # EQUIVALENCE
 # A routed netlist against the RTL, scan held off and the scan outputs left
-# out: netlist, synthesis stages, work folder and RTL files. The flow's
-# netlist is proved against the release RTL, the ECO's against the patched
-# copy.
+# out: netlist, synthesis stages, work folder and RTL files.
 define equiv_check
 	EQUIV_TOP=$(TOP) EQUIV_LIBS="$(LIBERTY_FILES)" EQUIV_PARAMS="BEAMS=$(BEAMS)" \
 	EQUIV_CLOCKS="clk_core clk_smp clk_fab clk_scan" EQUIV_HOLD="scan_en=0 scan_mode=0 $(6)" EQUIV_REMOVE="scan_out $(5)" \
@@ -539,31 +526,6 @@ endef
 equiv: $(B)/final.odb
 	$(call equiv_check,$(B)/final.v,$(B)/synth_stages,$(B)/equiv,$(RTL_FILES))
 
-eco-equiv: $(E)/final.odb $(ECO_DESIGN)
-	$(call equiv_check,$(E)/final.v,$(B)/synth_stages,$(E)/equiv,$(ECO_FILES))
-
-# The same proof against the release RTL must fail at the points that the
-# patch changes: irq through the new register and, with irq taken off, the
-# version bits of ID. Each run must stop at its output with those registers
-# and no other. Bit 6 of CTRL is not reached: with the registers free at
-# power-up, the ID read stays possible whatever inputs are held.
-UNPATCHED_IGNORE := --ignore 'scan_lockup_*'
-IRQ_CHAIN        := 'u_reg_bank.irq_level$$_DFF_PN0_' 'u_ahb_slave.u_irq_sync.stage1$$_DFF_PN0_' \
-                    'u_ahb_slave.u_irq_sync.stage2$$_DFF_PN0_' 'u_ahb_slave.irq$$_DFF_PN0_'
-
-# unpatched_run name, ports taken off, inputs held, expected findings
-define unpatched_run
-	@if $(call equiv_check,$(E)/final.v,$(B)/synth_stages,$(E)/unpatched_$(1),$(RTL_FILES),$(2),$(3)) \
-	  > $(E)/unpatched_$(1).log 2>&1; then echo "FAIL eco-equiv-unpatched: $(1) proved equal"; exit 1; fi
-	python3 scripts/equiv_points.py $(E)/unpatched_$(1) $(UNPATCHED_IGNORE) $(4)
-endef
-
-eco-equiv-unpatched: $(E)/final.odb scripts/equiv_points.py
-	$(call unpatched_run,irq,,,--output irq --unmatched 'u_reg_bank.fault_irq_en$$_DFFE_PN0P_')
-	$(call unpatched_run,id,irq,,--output 'ahb_hrdata[0]' \
-	  --points 'u_reg_bank.read_data[0]$$_DFFE_PN0P_' 'u_reg_bank.read_data[1]$$_DFFE_PN0P_' \
-	  --unmatched 'u_reg_bank.fault_irq_en$$_DFFE_PN0P_' $(IRQ_CHAIN))
-
 # SIGN-OFF AND CI
 # The whole sign-off command, then the project's own checks of the routed
 # design; either failing fails the target, and both always run.
@@ -571,12 +533,12 @@ eco-equiv-unpatched: $(E)/final.odb scripts/equiv_points.py
 # Sign-off's rebuilt check compares the committed views with build/views.
 SIGNOFF_FLAGS ?=
 
-signoff: $(F)/final.odb $(F)/final.gds $(if $(ECO_CHECKED),$(E)/synth.v $(ECO_DESIGN)) views
+signoff: $(F)/final.odb $(F)/final.gds $(BENCH_DESIGN) views
 	@mkdir -p $(S); signoff run $(SIGNOFF_CONFIG) -D flow=$(F) $(SIGNOFF_FLAGS) --out $(S)/full | tee $(S)/full.txt; \
 	  status=$${PIPESTATUS[0]}; scripts/check.sh own || status=1; \
 	  $(MAKE) --no-print-directory views-bad || status=1; exit $$status
 
-release: $(F)/final.odb $(F)/final.gds $(if $(ECO_CHECKED),$(E)/synth.v $(ECO_DESIGN)) views
+release: $(F)/final.odb $(F)/final.gds $(BENCH_DESIGN) views
 	@mkdir -p $(S); signoff run $(SIGNOFF_CONFIG) -D flow=$(F) --release $(SIGNOFF_FLAGS) --out $(S)/release \
 	  | tee $(S)/release.txt; exit $${PIPESTATUS[0]}
 
@@ -608,8 +570,8 @@ density-bad: scripts/density_table.py
 	else cat $(S)/density_bad.log; echo "density_table stopped without a finding"; exit 1; fi
 
 # The equivalence check runs on the netlist that the checks above judged.
-ci: $(B)/placed.ok check-floorplan routed-checks $(ECO_DESIGN)
-	$(call equiv_check,$(F)/final.v,$(B)/synth_stages,$(F)/equiv,$(if $(filter $(E),$(F)),$(ECO_FILES),$(RTL_FILES)))
+ci: $(B)/placed.ok check-floorplan routed-checks
+	$(call equiv_check,$(F)/final.v,$(B)/synth_stages,$(F)/equiv,$(RTL_FILES))
 
 # POWER BY MODE
 # Sign-off's power check alone on the routed DEF, in one mode with the
@@ -631,7 +593,7 @@ power-wide power-narrow: power-%:
 
 power-wide-window power-narrow-window: power-%-window:
 	@test -f $(F)/final.def || { echo "no routed DEF in $(F)"; exit 1; }
-	@mkdir -p $(S); $(PIN) signoff run signoff/power_window_$*$(if $(ECO_CHECKED),_eco).toml -D flow=$(F) $(POWER_VARS_$*) -j $(THREADS) \
+	@mkdir -p $(S); $(PIN) signoff run signoff/power_window_$*.toml -D flow=$(F) $(POWER_VARS_$*) -j $(THREADS) \
 	  --only power --out $(S)/power_$*_window | tee $(S)/power_$*_window.txt; exit $${PIPESTATUS[0]}
 
 power-compare: scripts/power_compare.py
@@ -782,7 +744,7 @@ scan-shift-bad: tests/scan_shift_tb.sv $(F)/final.odb $(SIM_DIR)/scan_lengths.tx
 # XCHECK_NETLIST names a netlist to run in place of the RTL, where no
 # X-optimism of the RTL's if statements can hide an unknown state.
 XCHECK_NAME    = reset_xcheck$(if $(XCHECK_NETLIST),_netlist)
-XCHECK_TB      = $(if $(and $(ECO_CHECKED),$(ECO_TESTS)),$(E)/src/tests/reset_xcheck_tb.sv,tests/reset_xcheck_tb.sv)
+XCHECK_TB      = tests/reset_xcheck_tb.sv
 XCHECK_SOURCES = -G BEAMS=$(BEAMS) $(XCHECK_TB) \
                  $(if $(XCHECK_NETLIST),-D NETLIST $(XCHECK_NETLIST),$(CHECK_RTL))
 
@@ -842,196 +804,18 @@ mode-switch-bad: $(MODESW_BENCH) tests/cases/switch16/maps.hex
 	  || { echo "mode-switch stopped without the expected finding"; exit 1; }
 	@echo "mode-switch failed on all three bad inputs, as it should"
 
-# ECO: FAULT INTERRUPT
-# Release 1.4's RTL, bench and model stay frozen; the ECO's changes are
-# patches in eco/ that apply to copies in $(E)/src. The copies' design
-# description names them and adds the patched bench's runs.
+# PATCHED BENCH
+# A copy of the frozen bench with its patch applied, and a design
+# description that names the copy and the patch's added runs.
+$(P)/src.stamp: $(BENCH_PATCH) tb/dunajec_bf_tb.sv FORCE
+	$(call stamp,$(BENCH_PATCH) tb/dunajec_bf_tb.sv,src)
 
-$(E)/src.stamp: $(ECO_PATCHES) $(ECO_COPIED) FORCE
-	$(call stamp,$(ECO_PATCHES) $(ECO_COPIED),src)
+$(BENCH_DESIGN): $(P)/src.stamp $(DESIGN) scripts/bench_design.py $(wildcard tb/bench_runs.txt)
+	@rm -rf $(P)/src && mkdir -p $(P)/src/tb
+	@cp tb/dunajec_bf_tb.sv $(P)/src/tb/
+	@patch -s -p1 -d $(P)/src < $(BENCH_PATCH) || { rm -rf $(P)/src; exit 1; }
+	@mkdir -p $(P)/src/tests && ln -s $(CURDIR)/tests/cases $(P)/src/tests/cases
+	python3 scripts/bench_design.py $(DESIGN) --sources $(P)/src --patched tb/dunajec_bf_tb.sv \
+	  $(if $(wildcard tb/bench_runs.txt),--runs tb/bench_runs.txt) --out $@
 
-$(ECO_DESIGN): $(E)/src.stamp $(DESIGN) scripts/eco_design.py $(wildcard eco/bench_runs.txt)
-	@rm -rf $(E)/src && mkdir -p $(E)/src
-	@for file in $(ECO_COPIED); do mkdir -p $(E)/src/$$(dirname $$file) && cp $$file $(E)/src/$$file; done
-	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(E)/src < $$patch || { rm -rf $(E)/src; exit 1; }; done
-	@mkdir -p $(E)/src/tests && ln -s $(CURDIR)/tests/cases $(E)/src/tests/cases
-	python3 scripts/eco_design.py $(DESIGN) --sources $(E)/src --patched $(ECO_PATCHED) \
-	  $(if $(wildcard eco/bench_runs.txt),--runs eco/bench_runs.txt) --out $@
-
-eco-sources: $(ECO_DESIGN)
-
-# The patched RTL, synthesized as the release's: sign-off's equivalence
-# check compares the ECO's netlist with it.
-ECO_FILES = $$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
-
-$(E)/synth.stamp: $(ECO_DESIGN) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) FORCE
-	$(call stamp,$(ECO_DESIGN) $(E)/src/rtl/reg_bank.sv $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT),BEAMS=$(BEAMS) $(SYNTH_DONT_USE))
-
-$(E)/synth.v: $(E)/synth.stamp
-	SYNTH_TOP=$(TOP) SYNTH_FILES="$(ECO_FILES)" SYNTH_DEFINES="" SYNTH_PARAMS="BEAMS=$(BEAMS)" \
-	SYNTH_LIBS="$(LIBERTY_FILES)" SYNTH_LEF=$(TECH_LEF) SYNTH_SDC=constraints/flow.sdc SYNTH_SDC_EXTRA= SYNTH_OUT=$(E) \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(SYNTH_RUN) > $(E)/synth.log 2>&1 || { tail -20 $(E)/synth.log; exit 1; }
-	@if grep -E $(SYNTH_FATAL) $(E)/synth.log; then echo "synthesis: a constraint matched nothing"; rm $@; exit 1; fi
-
-# SYNTHESIS THAT FOLLOWS THE RELEASE'S OPERATORS
-# A second way to the patched RTL's netlist, for sign-off's equivalence
-# check: the release's synthesis once more, also writing how it built each
-# operator (its netlist must equal the release's byte for byte, so that the
-# choices are those under the ECO's database), then the patched RTL built
-# with those choices. eco-equiv-like runs sign-off's equivalence check alone
-# against that netlist, and eco-like-probe builds a copy whose only change
-# from the release's RTL is the version constant, and counts the logic cells
-# in the product registers' fan-in against the release's netlist, beside the
-# patched builds and the routed netlists.
-# ECO_LIKE_OPTIONS adds synthesis options to both runs, each set in folders
-# of its own; with options, the release's run must give the release's cells
-# by type, since made-up names may differ.
-ECO_LIKE_OPTIONS ?=
-ECO_LIKE_TAG := $(subst $(eval) ,_,$(strip $(subst -,,$(ECO_LIKE_OPTIONS))))
-ECO_BASE    := $(E)/base$(if $(ECO_LIKE_TAG),_$(ECO_LIKE_TAG))
-ECO_LIKE    := $(E)/like$(if $(ECO_LIKE_TAG),_$(ECO_LIKE_TAG))
-ECO_SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_DEFINES="" SYNTH_PARAMS="BEAMS=$(BEAMS)" SYNTH_LIBS="$(LIBERTY_FILES)" \
-	SYNTH_LEF=$(TECH_LEF) SYNTH_SDC=constraints/flow.sdc SYNTH_SDC_EXTRA= SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
-PRODUCTS    := 'g_unit\[[0-9]+\]\.u_beam_unit\.product_[iq]\['
-
-# a rerun of the release's synthesis in folder $(1), with options $(2): the
-# same netlist byte for byte, or with options the same cells by type
-same_as_release = if [ -z "$(2)" ]; then cmp -s $(1)/synth.v $(B)/synth.v \
-	  || { echo "the release's synthesis, run again in $(1), differs from the release's netlist"; exit 1; }; \
-	else cmp -s $(1)/synth_cells.txt $(B)/synth_cells.txt \
-	  || { echo "the release's synthesis with $(2) gives other cells than the release's"; exit 1; }; fi
-
-$(ECO_BASE)/synth.stamp: $(DESIGN) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(ECO_SYNTH_SCRIPT) FORCE
-	$(call stamp,$(DESIGN) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(ECO_SYNTH_SCRIPT),BEAMS=$(BEAMS) $(SYNTH_DONT_USE) $(ECO_LIKE_OPTIONS))
-
-$(ECO_BASE)/choices.txt: $(ECO_BASE)/synth.stamp $(B)/synth.v
-	$(ECO_SYNTH_ENV) SYNTH_FILES="$(RTL_FILES)" SYNTH_OUT=$(ECO_BASE) SYNTH_CHOICES=$@.new SYNTH_LIKE= SYNTH_EXTRA="$(ECO_LIKE_OPTIONS)" \
-	  $(ECO_SYNTH_RUN) > $(ECO_BASE)/synth.log 2>&1 || { tail -20 $(ECO_BASE)/synth.log; rm -f $@.new; exit 1; }
-	@if grep -E $(SYNTH_FATAL) $(ECO_BASE)/synth.log; then echo "synthesis: a constraint matched nothing"; rm -f $@.new; exit 1; fi
-	@$(call same_as_release,$(ECO_BASE),$(ECO_LIKE_OPTIONS)) || { rm -f $@.new; exit 1; }
-	@test -s $@.new || { echo "no operator choices written"; exit 1; }
-	@mv $@.new $@
-
-$(ECO_LIKE)/synth.stamp: $(ECO_DESIGN) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(ECO_SYNTH_SCRIPT) $(ECO_BASE)/choices.txt FORCE
-	$(call stamp,$(ECO_DESIGN) $(E)/src/rtl/reg_bank.sv $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(ECO_SYNTH_SCRIPT) $(ECO_BASE)/choices.txt,BEAMS=$(BEAMS) $(SYNTH_DONT_USE) $(ECO_LIKE_OPTIONS))
-
-$(ECO_LIKE)/synth.v: $(ECO_LIKE)/synth.stamp
-	$(ECO_SYNTH_ENV) SYNTH_FILES="$(ECO_FILES)" SYNTH_OUT=$(ECO_LIKE) SYNTH_CHOICES=$(ECO_LIKE)/choices.txt SYNTH_LIKE=$(ECO_BASE)/choices.txt \
-	  SYNTH_EXTRA="$(ECO_LIKE_OPTIONS)" $(ECO_SYNTH_RUN) > $(ECO_LIKE)/synth.log 2>&1 || { tail -20 $(ECO_LIKE)/synth.log; rm -f $@; exit 1; }
-	@if grep -E $(SYNTH_FATAL) $(ECO_LIKE)/synth.log; then echo "synthesis: a constraint matched nothing"; rm $@; exit 1; fi
-
-.PHONY: eco-equiv-like eco-like-probe eco-equiv-probe eco-equiv-probe-bad cone-cells-bad eco-base-bad
-# The patched synthesis in place of the rerun must fail both comparisons.
-eco-base-bad: $(E)/synth.v $(B)/synth.v
-	@if ( $(call same_as_release,$(E)) ); then echo "the comparison passed the patched netlist"; exit 1; fi
-	@if ( $(call same_as_release,$(E),-bad) ); then echo "the comparison passed the patched netlist's cells"; exit 1; fi
-	@echo "the rerun's comparison failed on the patched netlist, as it should"
-# sign-off's equiv check alone, with files.synth replaced: run name, netlist
-define equiv_against
-	@mkdir -p $(S); sed -e 's|^synth = .*|synth = "$(2)"|' $(SIGNOFF_CONFIG) > $(S)/$(1).toml
-	@grep -q '^synth = "$(2)"' $(S)/$(1).toml || { echo "$(1): $(SIGNOFF_CONFIG) names no files.synth to replace"; exit 1; }
-	$(PIN) signoff run $(S)/$(1).toml -D flow=$(E) -j $(THREADS) --only equiv --out $(S)/$(1) | tee $(S)/$(1).txt; \
-	  exit $${PIPESTATUS[0]}
-endef
-
-eco-equiv-like: $(ECO_LIKE)/synth.v $(E)/final.odb $(ECO_DESIGN)
-	@n="$$($(call like_followed,$(ECO_LIKE)/synth.log))"; test -n "$$n" || { echo "$(ECO_LIKE)/synth.log: no count of followed operators"; exit 1; }; \
-	  echo "operators built as the release's: $$n"
-	$(call equiv_against,equiv_$(notdir $(ECO_LIKE)),$(ECO_LIKE)/synth.v)
-
-ECO_PROBE := $(E)/like_probe
-eco-like-probe: $(E)/base/choices.txt $(E)/synth.v $(E)/like/synth.v $(E)/final.odb scripts/cone_cells.py
-	@rm -rf $(ECO_PROBE) && mkdir -p $(ECO_PROBE)/rtl
-	sed -e "s/VERSION = 8'h01;/VERSION = 8'h02;/" rtl/reg_bank.sv > $(ECO_PROBE)/rtl/reg_bank.sv
-	@! cmp -s rtl/reg_bank.sv $(ECO_PROBE)/rtl/reg_bank.sv || { echo "eco-like-probe: the version constant was not found"; exit 1; }
-	$(ECO_SYNTH_ENV) SYNTH_FILES="$(subst rtl/reg_bank.sv,$(ECO_PROBE)/rtl/reg_bank.sv,$(RTL_FILES))" SYNTH_OUT=$(ECO_PROBE) \
-	  SYNTH_CHOICES= SYNTH_LIKE=$(E)/base/choices.txt $(ECO_SYNTH_RUN) > $(ECO_PROBE)/synth.log 2>&1 \
-	  || { tail -20 $(ECO_PROBE)/synth.log; exit 1; }
-	@n="$$($(call like_followed,$(ECO_PROBE)/synth.log))"; test -n "$$n" || { echo "$(ECO_PROBE)/synth.log: no count of followed operators"; exit 1; }; \
-	  echo "operators built as the release's: $$n"
-	python3 scripts/cone_cells.py --registers $(PRODUCTS) release=$(B)/synth.v version_only=$(ECO_PROBE)/synth.v \
-	  patched=$(E)/synth.v patched_like=$(E)/like/synth.v release_routed=$(B)/final.v eco_routed=$(E)/final.v | tee $(ECO_PROBE)/cones.txt; exit $${PIPESTATUS[0]}
-
-# Which part of the ECO's change makes synthesis build the element products
-# anew: copies of the register bank that each take one part of the change,
-# or spell the read-back otherwise (scripts/like_variants.py), each built
-# following the release's operator choices. The table gives each copy's
-# count of operators built as the release's, and how many entries of its
-# choices carry keys that the release's lack (two entries an operator).
-ECO_VARIANTS := $(E)/like_variants
-LIKE_VARIANTS ?= patched version_only no_readback no_fault_term term_on_irq_en readback_after_case \
-	readback_or readback_bit7 readback_irq_en row8_irq_en row8_constant
-.PHONY: eco-like-variants like-variants-bad
-eco-like-variants: $(E)/base/choices.txt $(ECO_DESIGN) scripts/like_variants.py
-	@rm -rf $(ECO_VARIANTS) && mkdir -p $(ECO_VARIANTS)
-	python3 scripts/like_variants.py --release rtl/reg_bank.sv --patched $(E)/src/rtl/reg_bank.sv --out $(ECO_VARIANTS)
-	@printf '%-20s %-11s %s\n' copy followed new_keys > $(ECO_VARIANTS)/table.txt
-	@set -e; for v in $(LIKE_VARIANTS); do \
-	  d=$(ECO_VARIANTS)/$$v; mkdir -p $$d; test -f $(ECO_VARIANTS)/$$v.sv || { echo "no copy $$v"; exit 1; }; \
-	  echo "synthesis of copy $$v"; \
-	  $(ECO_SYNTH_ENV) SYNTH_FILES="$(subst rtl/reg_bank.sv,$(ECO_VARIANTS)/$$v.sv,$(RTL_FILES))" SYNTH_OUT=$$d \
-	    SYNTH_CHOICES=$$d/choices.txt SYNTH_LIKE=$(E)/base/choices.txt SYNTH_EXTRA= $(ECO_SYNTH_RUN) > $$d/synth.log 2>&1 \
-	    || { tail -20 $$d/synth.log; exit 1; }; \
-	  n="$$($(call like_followed,$$d/synth.log))"; test -n "$$n" || { echo "$$d/synth.log: no count of followed operators"; exit 1; }; \
-	  test -s $$d/choices.txt || { echo "$$d: no choices written"; exit 1; }; \
-	  k=$$($(call like_new_keys,$$d/choices.txt,$(E)/base/choices.txt)); \
-	  printf '%-20s %-11s %s\n' $$v "$$(echo $$n | tr ' ' _)" $$k >> $(ECO_VARIANTS)/table.txt; \
-	done
-	@cat $(ECO_VARIANTS)/table.txt
-
-# The copies must refuse a register bank whose CTRL read line is not the release's.
-like-variants-bad: $(ECO_DESIGN) scripts/like_variants.py
-	@mkdir -p $(ECO_VARIANTS)_bad
-	sed -e "s/6'd1: register_rdata =/6'd1: register_data =/" rtl/reg_bank.sv > $(ECO_VARIANTS)_bad/reg_bank.sv
-	@if python3 scripts/like_variants.py --release $(ECO_VARIANTS)_bad/reg_bank.sv --patched $(E)/src/rtl/reg_bank.sv \
-	  --out $(ECO_VARIANTS)_bad/out; then echo "like_variants took a register bank without the CTRL read line"; exit 1; \
-	else echo "like_variants refused a register bank without the CTRL read line, as it should"; fi
-
-# The equiv check of the ECO's netlist against the version-only copy, whose
-# products that build made as the release's: it must fail, and its points
-# that are not proved must be exactly those of eco/probe_points.txt, the
-# fault term, CTRL bit 6 and the new register, with every product decided.
-# eco-equiv-probe-bad holds the points of eco-equiv-like's run to that list.
-PROBE_POINTS = sort $(1) | diff - eco/probe_points.txt > $(S)/$(2).diff \
-	  && echo "PASS $(2): the points not proved are those of eco/probe_points.txt" \
-	  || { echo "FAIL $(2): the points not proved differ from eco/probe_points.txt ($(S)/$(2).diff)"; exit 1; }
-
-eco-equiv-probe: $(E)/final.odb $(ECO_DESIGN) eco/probe_points.txt
-	@test -f $(ECO_PROBE)/synth.v || { echo "eco-equiv-probe: run make eco-like-probe first"; exit 1; }
-	@mkdir -p $(S); sed -e 's|^synth = .*|synth = "$(ECO_PROBE)/synth.v"|' $(SIGNOFF_CONFIG) > $(S)/equiv_probe.toml
-	@grep -q '^synth = "$(ECO_PROBE)/synth.v"' $(S)/equiv_probe.toml || { echo "equiv_probe: $(SIGNOFF_CONFIG) names no files.synth to replace"; exit 1; }
-	$(PIN) signoff run $(S)/equiv_probe.toml -D flow=$(E) -j $(THREADS) --only equiv --out $(S)/equiv_probe | tee $(S)/equiv_probe.txt; \
-	  if [ $${PIPESTATUS[0]} = 0 ]; then echo "eco-equiv-probe: the check passed a netlist without the ECO"; exit 1; fi
-	@$(call PROBE_POINTS,$(S)/equiv_probe/equiv/points.txt,equiv_probe)
-
-eco-equiv-probe-bad: eco/probe_points.txt
-	@test -f $(S)/equiv_like/equiv/points.txt || { echo "eco-equiv-probe-bad: run make eco-equiv-like first"; exit 1; }
-	@if ( $(call PROBE_POINTS,$(S)/equiv_like/equiv/points.txt,equiv_probe_bad) ); then exit 1; \
-	else echo "the points of eco-equiv-like's run failed the list, as they should"; fi
-
-# The cone count must refuse a pattern that names no register.
-cone-cells-bad: $(B)/synth.v scripts/cone_cells.py
-	@if python3 scripts/cone_cells.py --registers 'no_such_register' release=$(B)/synth.v; then \
-	  echo "cone_cells counted an empty cone"; exit 1; else echo "cone_cells refused an empty cone, as it should"; fi
-
-# The layout ECO on release 1.4's routed database: the patch's cells in
-# free sites beside their registers, the new flop on a scan chain and a
-# clock leaf, and only the touched nets routed again.
-ECO_STAGE_INPUTS := $(B)/final.def $(B)/scan_chains.txt eco/fault_irq.tcl flow/load.tcl $(SDC_FILES) $(PNR_HOOKS)
-
-$(E)/final.stamp: $(B)/final.odb FORCE
-	$(call stamp,$(ECO_STAGE_INPUTS),eco)
-
-$(E)/final.odb: $(E)/final.stamp
-	@mkdir -p $(E)
-	FLOW_DIR=$(E) STAGE=final INPUT=$(B)/final.odb $(BOTH_CORNERS) $(PNR_RUN) eco/fault_irq.tcl > $(E)/final.log 2>&1 \
-	  || { tail -30 $(E)/final.log; rm -f $@; exit 1; }
-	@if grep -E $(PNR_FATAL) $(E)/final.log; then echo "eco: a constraint or query matched nothing"; rm $@; exit 1; fi
-
-eco-layout: $(E)/final.odb
-
-# The ECO's cells and the nets whose pins changed, over the register bank
-eco-picture: $(E)/final.odb eco/picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT=$(E)/final.def CHANGES=$(E)/eco_changes.txt PICTURE=$(E)/eco_cells.png \
-	  openroad -no_init -no_splash -gui eco/picture.tcl > $(E)/eco_picture.log 2>&1 \
-	  || { tail $(E)/eco_picture.log; exit 1; }
+bench-sources: $(BENCH_DESIGN)

@@ -10,6 +10,7 @@ LAGS = 32
 FULL_SCALE = (1 << 32) - 1
 MASK32 = 0xFFFFFFFF
 EPOCH_WORDS_PER_BEAM = 40
+VERSION = 0x02
 
 # OPCODES
 WRITE = 0x01
@@ -50,6 +51,7 @@ CTRL_RATE = 0x02
 CTRL_MAP_MODE = 0x04
 CTRL_IRQ_EN = 0x08
 CTRL_NH_SHIFT = 4
+CTRL_FAULT_IRQ_EN = 0x40
 
 FLAG_OVERFLOW = 0x1
 FLAG_UNDERFLOW = 0x2
@@ -400,10 +402,11 @@ class Opening:
 class DunajecModel:
     """Word-level model of the core: words and host commands in, maps and register values out."""
 
-    def __init__(self, beams=8, strict=True):
+    def __init__(self, beams=8, strict=True, version=VERSION):
         if beams not in (4, 8, 12):
             raise ValueError("BEAMS must be 4, 8 or 12")
         self.beams = beams
+        self.version = version
         self.beam_mask = (1 << beams) - 1
         self.addresses = beams * LAGS
         self.min_epoch_words = EPOCH_WORDS_PER_BEAM * beams
@@ -722,6 +725,7 @@ class DunajecModel:
                     self.hold_remaining = None
                     self.publications[-1] = self.publications[-1][:2] + (index,)
             return
+        # The fault term of irq does not follow MAP_READY, so only IRQ_EN signals a map.
         if not self.ctrl & CTRL_IRQ_EN:
             raise ModelError(f"strobe {number}: map published with IRQ_EN clear")
         keep = np.zeros_like(values, dtype=np.int64)
@@ -821,7 +825,7 @@ class DunajecModel:
             self.memory[word][(address >> 2) & 1] = data
             return
         if address == REG_CTRL:
-            self._write_ctrl(data & 0x3F, index)
+            self._write_ctrl(data & 0x7F, index)
         elif address == REG_EPOCH_WORDS:
             self.epoch_words = max(self.min_epoch_words, data & 0xFFFF)
         elif address == REG_MAP_CFG:
@@ -876,7 +880,7 @@ class DunajecModel:
             return (0, 0)
         running = STATUS_RUNNING if self.state == "run" else 0
         registers = {
-            REG_ID: 0x44420000 | self.beams << 8 | 0x01,
+            REG_ID: 0x44420000 | self.beams << 8 | self.version,
             REG_CTRL: self.ctrl,
             REG_EPOCH_WORDS: self.epoch_words,
             REG_MAP_CFG: self.map_blocks | self.map_shift << 16,
@@ -902,8 +906,8 @@ def readout_address(macro, address):
     return READOUT_BASE + READOUT_STRIDE * macro + 4 * address
 
 
-def run(stream, commands, beams=8, first_rate=RATE_W, strict=True):
-    model = DunajecModel(beams, strict)
+def run(stream, commands, beams=8, first_rate=RATE_W, strict=True, version=VERSION):
+    model = DunajecModel(beams, strict, version)
     model.stream_rate = first_rate
     return model.run(stream, commands)
 
@@ -992,14 +996,14 @@ def compare_maps(expected, actual, beams):
     return problems
 
 
-def check_case(folder):
+def check_case(folder, version=VERSION):
     """Run the model on a case folder and list every difference from its expected files."""
     meta, stream, commands, maps = read_case(folder)
     words, count, map_count, beams, first_rate = meta
     problems = []
     if words != len(stream) or count != len(commands):
         problems.append("meta.hex does not match words.hex or commands.hex")
-    result = run(stream, commands, beams, first_rate)
+    result = run(stream, commands, beams, first_rate, version=version)
     if len(result.maps) != map_count:
         problems.append(f"{len(result.maps)} maps modelled, {map_count} expected")
     modelled = []

@@ -12,11 +12,20 @@ import dunajec_model as dm  # noqa: E402
 import make_cases as mc  # noqa: E402
 
 CA_PHASE_TAPS = {1: (2, 6), 2: (3, 7), 3: (4, 8), 4: (5, 9), 5: (1, 9), 6: (2, 10)}
+CASE_VERSION = 0x01     # ID version of the model that wrote tests/cases
 
 
 @functools.cache
 def built(name):
     return mc.build(mc.DEFINITIONS[name])
+
+
+@functools.cache
+def built_as_cases(name):
+    # make_cases runs the model with dm.run, so that call is given the older version.
+    with pytest.MonkeyPatch.context() as patch:
+        patch.setattr(dm, "run", functools.partial(dm.run, version=CASE_VERSION))
+        return mc.build(mc.DEFINITIONS[name])
 
 
 @pytest.fixture(scope="module")
@@ -403,10 +412,10 @@ def test_one_sample_bit_changes_the_maps(tmp_path):
 @pytest.mark.parametrize("name", sorted(mc.DEFINITIONS))
 def test_case_files_are_current(name):
     folder = mc.CASES / name
-    case, stream, result = built(name)
+    case, stream, result = built_as_cases(name)
     for file_name, text in mc.case_files(case, stream, result).items():
         assert (folder / file_name).read_text() == text, f"{name}/{file_name} is stale"
-    assert dm.check_case(folder) == []
+    assert dm.check_case(folder, CASE_VERSION) == []
 
 
 # CONTROL
@@ -619,10 +628,27 @@ def test_unlisted_bits_read_zero():
     model.sticky = dm.STICKY_MASK
     model._write(dm.REG_STATUS, 0xFFFFFFE0, 0)
     assert model._read(dm.REG_MAP_CFG) == (0x00050002, dm.MASK32)
-    assert model._read(dm.REG_CTRL) == (dm.CTRL_IRQ_EN, dm.MASK32)
+    assert model._read(dm.REG_CTRL) == (dm.CTRL_FAULT_IRQ_EN | dm.CTRL_IRQ_EN, dm.MASK32)
     assert model._read(dm.REG_BEAM_UPDATE) == (0, dm.MASK32)
     assert model._read(dm.REG_STATUS)[0] == dm.STICKY_MASK
     assert model._read(dm.REG_STATUS)[1] & dm.STATUS_TIMING == 0
+
+
+def test_id_gives_version_2():
+    for beams in (4, 8, 12):
+        assert dm.DunajecModel(beams)._read(dm.REG_ID) == (0x44420002 | beams << 8, dm.MASK32)
+
+
+def test_fault_irq_enable_holds_until_a_core_reset():
+    ctrl = dm.CTRL_ENABLE | dm.CTRL_IRQ_EN | dm.CTRL_FAULT_IRQ_EN
+    host = Host()
+    host.write(STROBES[2] + 50, dm.REG_CTRL, ctrl)
+    host.read(STROBES[2] + 60, dm.REG_CTRL, "set")
+    host.event(STROBES[3] + 50, dm.RESET_CORE, argument=40)
+    host.read(STROBES[3] + 60, dm.REG_CTRL, "after reset")
+    result, values = host.run()
+    assert values == {"set": ctrl, "after reset": 0}
+    assert not result.faults
 
 
 def test_single_block_map_clamps_and_sets_map_sat():

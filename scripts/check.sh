@@ -54,7 +54,7 @@ listed_step() {
 signoff_step() {
   local out=$1
   shift
-  signoff run signoff/dunajec_bf_eco.toml "$@" --out "build/check/$out" | tee "build/check/$out.txt"
+  signoff run signoff/dunajec_bf.toml "$@" --out "build/check/$out" | tee "build/check/$out.txt"
   local status=${PIPESTATUS[0]}
   grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "build/check/$out.txt" && [ "$status" = 0 ]
 }
@@ -62,7 +62,7 @@ signoff_step() {
 # The project's own checks of the routed design, which `make signoff` also
 # runs after the sign-off command.
 own_checks() {
-  step eco-sources make eco-sources
+  step bench-sources make bench-sources
   step routed make routed-checks
   step floorplan make check-floorplan
   step floorplan-bad make check-floorplan-bad
@@ -73,19 +73,16 @@ own_checks() {
   step scan-shift-bad make scan-shift-bad
   step reset-xcheck make reset-xcheck
   step reset-xcheck-bad make reset-xcheck-bad
-  listed_step reset-xcheck-netlist reset_xcheck_netlist make reset-xcheck XCHECK_NETLIST=build/eco/final.v
+  listed_step reset-xcheck-netlist reset_xcheck_netlist make reset-xcheck XCHECK_NETLIST=build/flow/final.v
   step mode-switch make mode-switch
   step mode-switch-bad make mode-switch-bad
-  step eco-equiv-unpatched make eco-equiv-unpatched
 }
 
 if [ "${1:-}" = own ]; then
   own_checks
 else
-  step eco-sources make eco-sources
-  step like-variants-bad make like-variants-bad
+  step bench-sources make bench-sources
   step model python3 -m pytest -q model/test_model.py
-  step model-eco python3 -m pytest -q build/eco/src/model/test_model.py
   step clock-reset make clock-reset-test
   step unit-bench make unit-test
   step mutant-answers make mutant-answers

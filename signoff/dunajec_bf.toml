@@ -1,5 +1,5 @@
 include = ["signoff/dunajec_bf.limits.toml", "signoff/dunajec_bf.common.toml"]
-design = "design.json"
+design = "build/bench/design.json"
 
 [vars]
 flow = "build/flow"

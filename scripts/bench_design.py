@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the design description of the ECO's patched copies."""
+"""Writes the design description that names the patched bench copy."""
 import argparse
 import json
 import sys
@@ -21,7 +21,7 @@ def main():
     def moved(path):
         copy = sources / path
         if not copy.is_file():
-            sys.exit(f"FAIL eco design: no copy of {path} in {sources}")
+            sys.exit(f"FAIL bench design: no copy of {path} in {sources}")
         return str(copy)
 
     patched = set(args.patched)
@@ -38,7 +38,7 @@ def main():
     used = set(design["files"] + bench["files"] + [design.get("model")])
     unused = sorted(name for name in patched if str(sources / name) not in used)
     if unused:
-        sys.exit(f"FAIL eco design: patched files not in the design: {unused}")
+        sys.exit(f"FAIL bench design: patched files not in the design: {unused}")
     Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
 
 
