@@ -566,8 +566,14 @@ Entry into scan test works with ``clk_core`` stopped:
 
 A pulse on ``rst_core_n`` during test does not stop the core tree, and with
 ``scan_mode`` high the reset pins act without their synchronizers. ``scan_mode`` must
-stay static during a test. To leave test mode, hold ``rst_core_n`` low, lower
-``scan_mode``, start ``clk_core`` and release the reset.
+stay static during a test. Shift loads pattern bits into every scan flop of all three
+trees, the AHB slave's state and outputs among them, so leaving test mode takes all
+three resets:
+
+#. Hold ``rst_core_n``, ``rst_smp_n`` and ``rst_fab_n`` low.
+#. Lower ``scan_mode``.
+#. Start ``clk_core``, ``clk_smp`` and ``clk_fab``.
+#. Release the resets as at power-up (section "Resets and rate switch").
 
 Chains
 ~~~~~~

@@ -52,8 +52,9 @@ Sample interface
 The front end sends one word every ``clk_smp`` cycle. ``clk_smp`` must be derived from
 the same reference as ``clk_core`` at exactly a quarter of the W core frequency in W
 and an eighth in N (a quarter of the N core clock), with any phase. Phase wander of up
-to two sample periods either way is absorbed by the FIFO. A sample clock that runs faster than
-this overflows the FIFO, which is a stream fault.
+to two sample periods either way from the phase at the last restart is absorbed by the
+FIFO. A sample clock that runs faster than this overflows the FIFO, which is a stream
+fault.
 
 While ``rst_smp_n`` or ``rst_core_n`` is low, or until the release has passed the
 sample side's synchronizer (two ``clk_smp`` edges), no word is written into the FIFO.
@@ -125,12 +126,15 @@ offset  name          type  fields
                             [4] RESTART (rate switch or ENABLE cleared while running),
                             sticky, write 1 to clear; [8] RUNNING (run state), [9]
                             PASS_BUSY (weight pass), [16] MAP_READY, [17] MAP_SAT,
-                            read only.
+                            read only. PASS_BUSY rises one core cycle after the
+                            strobe that starts the pass. MAP_SAT belongs to the last
+                            published map and, like MAP_VALID, is kept after its
+                            release.
 0x1C    MAP_VALID     RO    [BEAMS-1:0] valid mask of the last published map, kept
-                            after its release.
+                            after its release. Reset 0.
 0x20    MAP_RELEASE   WO    write with bit 0 set clears MAP_READY. Reads 0.
 0x24    EPOCH_COUNT   RO    strobes since core reset.
-0x28    LOAD_EPOCH    RO    strobe number of the last applied model load.
+0x28    LOAD_EPOCH    RO    strobe number of the last applied model load. Reset 0.
 0x2C    MAP_COUNT     RO    [15:0] maps published, [31:16] maps dropped, each wrapping.
 0x30    FAULT_COUNT   RO    [15:0] stream faults, wrapping.
 0x34    LOAD_AT       RW    [31:0] strobe number at which pending loads apply (compared

@@ -186,9 +186,10 @@ its restart value. On ``i' = 0`` the secondary index steps, ``h' = h + 1``, or 0
 every rollover in W whatever ``CTRL.NH_SEL`` says, and holds in N.
 
 The chip is ``c = out(R1) xor out(R2) xor nh``, where ``nh`` is bit ``h`` of the
-selected secondary code and 0 with none (or with ``h`` past its end). NH10 is
-0000110101 and NH20 is 00000100110101001110, first bit first. A chip of 0 stands for
-+1 and a chip of 1 for -1.
+selected secondary code and 0 with none (or with ``h`` past its end). A change of
+``NH_SEL`` takes effect from the next chip. NH10 is 0000110101 and NH20 is
+00000100110101001110, first bit first. A chip of 0 stands for +1 and a chip of 1 for
+-1.
 
 The host chooses the satellite through ``R2init``. For C/A, the G2 start value that
 gives a delay of ``d`` chips holds the first ten chips of the delayed G2 sequence,
@@ -262,7 +263,7 @@ The core side of the FIFO moves through these states:
 state       behaviour
 ==========  =================================================================
 idle        ``CTRL.ENABLE`` low, or either FIFO side in reset. Words are read and dropped as they arrive.
-flush       entered on a restart. Words are read and dropped until the FIFO is empty.
+flush       entered on a restart. Words are read and dropped until the FIFO is empty. A flush ends within 12 core cycles.
 fill        nothing is read until the core sees three words. It sees the write pointer two sample edges late, so the FIFO then holds about four (half full).
 seek        one word per slot is read and dropped until a word with the epoch bit reaches the FIFO output register.
 run         one word per slot enters the pipeline. An empty FIFO at a slot leaves a bubble.
@@ -281,9 +282,10 @@ strobe to the next is accepted when it holds exactly ``EPOCH_WORDS`` words (stro
 word included), no stream fault fell inside it, it started in the same run, and at
 least one beam was aligned at its opening strobe. The dump formed at the strobe that
 closes an accepted epoch is read out into the open block; any other dump is
-discarded. ``EPOCH_WORDS`` is at least ``40 x BEAMS`` (320 at ``BEAMS`` = 8), which
-leaves room for the dump readout (``32 x BEAMS`` cycles) and the map pass (about
-``96 x BEAMS + 20`` cycles) inside one epoch.
+discarded. The first strobe of a run only opens an epoch, and is never an
+epoch-length fault. The map pass takes at most ``96 x BEAMS + 20`` core cycles.
+``EPOCH_WORDS`` is at least ``40 x BEAMS`` (320 at ``BEAMS`` = 8), which leaves room
+for the dump readout (``32 x BEAMS`` cycles) and the map pass inside one epoch.
 
 A weight pass starts at a strobe only when no pass is running. The banks swap, and
 armed loads apply, at a strobe that finds the last pass complete, and that strobe
@@ -303,8 +305,9 @@ A stream fault is any of:
 * a reset of the sample side, or of the FIFO, while running;
 * a rate switch, or ``ENABLE`` cleared while running.
 
-Faults are taken in the run state only, as the core sees them. Faults in the same
-cycle count once and set all their flags. While either FIFO side is in reset no other
+Faults are taken in the run state only, as the core sees them. A fault's sticky flag
+sets one core cycle after the run state ends. Faults in the same cycle count once and
+set all their flags. While either FIFO side is in reset no other
 fault is taken, so a sample-side reset sets only ``FIFO_RESET``. An extra strobe is
 two epoch-length faults (it and the next regular strobe), and a missing one is one.
 At a strobe that is itself a fault, the fault acts first, and the strobe may then
