@@ -2,7 +2,7 @@
 module ahb_slave (
   input  logic         clk,               // fabric clock
   input  logic         rst_n,             // fabric reset
-  input  logic         core_rst_n,        // fabric-side reset of the handshake, low in either reset
+  input  logic         core_rst_n,        // core reset synchronized to clk, low in either reset
   input  logic         ahb_hsel,
   input  logic [13:0]  ahb_haddr,
   input  logic [1:0]   ahb_htrans,
@@ -54,6 +54,7 @@ module ahb_slave (
   logic        core_access;
   logic        bad_access;
   logic [1:0]  readout_select;
+  logic [2:0]  status_sync;
   logic        ack_sync;
   logic        idle_sync;
   logic        core_ready;
@@ -95,15 +96,20 @@ module ahb_slave (
   assign readout_addr = address[9:2];
 
   // HANDSHAKE STATUS FROM THE CORE
+  // The synchronized core reset clears the status at fabric edges only: it
+  // holds the synchronizer's input low and masks its output, so that an
+  // access pending at that edge ends with ERROR.
   synchronizer #(
     .WIDTH       (3),
     .RESET_VALUE (3'b000)
   ) u_handshake_sync (
     .clk   (clk),
-    .rst_n (core_rst_n),
-    .d     ({hs_alive, hs_idle, hs_ack}),
-    .q     ({core_ready, idle_sync, ack_sync})
+    .rst_n (rst_n),
+    .d     ({hs_alive, hs_idle, hs_ack} & {3{core_rst_n}}),
+    .q     (status_sync)
   );
+
+  assign {core_ready, idle_sync, ack_sync} = status_sync & {3{core_rst_n}};
 
   // A fabric reset also clears the status synchronizers. Core accesses wait
   // until they hold the core's state again, so that the first access after
@@ -244,8 +250,8 @@ module ahb_slave (
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       hs_req <= 1'b0;
     end else if (state == CORE_REQUEST && status_settled && core_ready && idle_sync && !ack_sync) begin
       hs_req <= 1'b1;
@@ -274,7 +280,7 @@ module ahb_slave (
   end
 
   // CHECKS
-  a_request_held : assert property (@(posedge clk) disable iff (!core_rst_n) hs_req && !$fell(hs_req) |-> $stable(hs_addr) && $stable(hs_wdata) && $stable(hs_write))
+  a_request_held : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n) hs_req && !$fell(hs_req) |-> $stable(hs_addr) && $stable(hs_wdata) && $stable(hs_write))
     else $error("handshake data changed while the request was raised");
 
 endmodule

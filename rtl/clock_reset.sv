@@ -25,7 +25,6 @@ module clock_reset (
   logic rate_clk;
   logic scan_side_rst_n;
   logic fifo_rst_n;
-  logic fab_core_raw_rst_n;
 
   // W/2 DIVIDER
   // The raw reset clears it, as it does the mux enables. Its release is not
@@ -85,7 +84,6 @@ module clock_reset (
 
   // RESET SYNCHRONIZERS
   assign fifo_rst_n = rst_core_n && rst_smp_n;
-  assign fab_core_raw_rst_n = rst_core_n && rst_fab_n;
 
   reset_sync u_core_reset (
     .clk        (core_clk),
@@ -122,11 +120,18 @@ module clock_reset (
     .rst_sync_n (fab_rst_n)
   );
 
-  reset_sync u_fab_core_reset (
-    .clk        (fab_clk),
-    .rst_n      (fab_core_raw_rst_n),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (fab_core_rst_n)
+  // FABRIC VIEW OF THE CORE RESET
+  // A plain synchronizer, so the AHB slave sees the core reset change only at
+  // fab_clk edges, in both directions. It has no scan bypass, and in test it
+  // follows rst_core_n two clk_scan edges late.
+  synchronizer #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_fab_core_sync (
+    .clk   (fab_clk),
+    .rst_n (rst_fab_n),
+    .d     (rst_core_n),
+    .q     (fab_core_rst_n)
   );
 
 endmodule

@@ -141,10 +141,10 @@ module reg_bank #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_data <= 32'd0;
-    end else if (state == ACCESS && !access_addr[7]) begin
+  // No reset: the fabric side can still take read_data for a few of its
+  // cycles after a core reset, so only an access may change it.
+  always_ff @(posedge clk) begin
+    if (state == ACCESS && !access_addr[7]) begin
       read_data <= access_write ? 32'd0 : register_rdata;
     end else if (state == MODEL && model_done) begin
       read_data <= model_rdata;
