@@ -50,7 +50,7 @@ CHECK_SOURCES   = @test -n "$(CHECK_RTL)" -a -n "$(CHECK_BENCH)" || { echo "no s
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all check unit-test synth synth-units floorplan place congestion picture unit-picture early check-floorplan check-floorplan-bad clock-reset-test \
+.PHONY: all check unit-test synth synth-units floorplan place congestion picture unit-picture early check-floorplan check-floorplan-bad clock-reset-test ahb-reset-test \
         clock-tree route eco final gds layout-picture gate-copies-bad clock-insertion clock-insertion-bad clock-table clock-table-bad routed-checks equiv \
         signoff release ci bench-sources FORCE
 all: place
@@ -639,6 +639,20 @@ clock-reset-test: tests/clock_reset_tb.sv $(CLOCK_RESET_RTL)
 	    && grep -q '^PASS clock_reset_tb' $(B)/tests/clock_reset_$$seed.log \
 	    || { cat $(B)/tests/clock_reset_$$seed.log; exit 1; }; \
 	  tail -2 $(B)/tests/clock_reset_$$seed.log; \
+	done
+
+# CORE RESET AT THE AHB SLAVE
+# The slave and the register bank, with the core reset's fabric and core
+# paths driven apart around a fabric edge in mid-access.
+AHB_RESET_RTL := $(CLOCK_RESET_RTL) rtl/ahb_slave.sv rtl/reg_bank.sv
+
+ahb-reset-test: tests/unit/ahb_reset_tb.sv $(AHB_RESET_RTL)
+	@mkdir -p $(B)/tests
+	@for seed in $(SEEDS); do \
+	  $(SIM) --top ahb_reset_tb $^ $(SIM_LIB) +seed=$$seed > $(B)/tests/ahb_reset_$$seed.log 2>&1 \
+	    && grep -q '^PASS ahb_reset_tb' $(B)/tests/ahb_reset_$$seed.log \
+	    || { grep -m 20 -E 'Error|FAIL|cases' $(B)/tests/ahb_reset_$$seed.log || tail -20 $(B)/tests/ahb_reset_$$seed.log; exit 1; }; \
+	  tail -3 $(B)/tests/ahb_reset_$$seed.log; \
 	done
 
 # DATAPATH UNIT BENCH

@@ -84,6 +84,7 @@ else
   step bench-sources make bench-sources
   step model python3 -m pytest -q model/test_model.py
   step clock-reset make clock-reset-test
+  step ahb-reset make ahb-reset-test
   step unit-bench make unit-test
   step mutant-answers make mutant-answers
   step memory-scramble make memory-scramble

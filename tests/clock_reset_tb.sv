@@ -57,6 +57,23 @@ module clock_reset_tb;
 
   always @(posedge clk_scan) scan_edges++;
 
+  // FABRIC COPY OF THE CORE RESET
+  // Outside a fabric reset it moves only at fab_clk edges, in both directions.
+  realtime last_fab_edge = -1.0;
+  int fab_edges = 0;
+
+  always @(posedge fab_clk) begin
+    last_fab_edge = $realtime;
+    fab_edges++;
+  end
+
+  always @(fab_core_rst_n) begin
+    if (rst_fab_n && $realtime != last_fab_edge) begin
+      $error("fab_core_rst_n moved between fab_clk edges at %0.3f ns", $realtime);
+      errors++;
+    end
+  end
+
   always @(core_clk) begin
     if (monitor_on && rst_core_n) begin
       if ($realtime - last_edge < W_HALF - 0.001) begin
@@ -99,6 +116,8 @@ module clock_reset_tb;
     int unsigned seed;
     int core_before;
     int scan_before;
+    bit fall_at_edge;
+    int edges_at_fall;
 
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
@@ -160,9 +179,18 @@ module clock_reset_tb;
     random_wait(1000, 20000);
     rst_core_n = 1'b0;
     rate_sel = 1'b0;
+    fall_at_edge = (longint'($realtime * 1000.0 + 0.5) % 10000) == 5000;
+    edges_at_fall = fab_edges;
     #1;
-    check(!core_rst_n && !core_fifo_rst_n && !smp_fifo_rst_n && !fab_core_rst_n, "core reset not asserted everywhere");
+    check(!core_rst_n && !core_fifo_rst_n && !smp_fifo_rst_n, "core reset not asserted everywhere");
     check(smp_rst_n && fab_rst_n, "core reset reaches a sample or fabric domain reset");
+    // A fall at an edge may count from that edge, as a first flop that resolves low.
+    wait (fab_edges == edges_at_fall + 1);
+    #0.1;
+    check(fab_core_rst_n || fall_at_edge, "fabric copy of the core reset asserted at the first fab_clk edge");
+    wait (fab_edges == edges_at_fall + 2);
+    #0.1;
+    check(!fab_core_rst_n, "fabric copy of the core reset not asserted at the second fab_clk edge");
     random_wait(30000, 60000);
     rst_core_n = 1'b1;
     @(posedge fab_clk);
@@ -185,7 +213,10 @@ module clock_reset_tb;
     check(core_rst_n === 1'b0, "scan bypass of the core reset");
     rst_core_n = 1'b1;
     #1;
-    check(core_rst_n === 1'b1 && fab_core_rst_n === 1'b1, "scan bypass after release");
+    check(core_rst_n === 1'b1, "scan bypass after release");
+    repeat (2) @(posedge clk_scan);
+    #1;
+    check(fab_core_rst_n === 1'b1, "fabric copy of the core reset not released on clk_scan");
 
     // A reset pulse during scan must not stop the core tree.
     @(negedge clk_scan);
