@@ -525,8 +525,10 @@ Resets and rate switch
 ----------------------
 
 Each of ``rst_core_n``, ``rst_smp_n`` and ``rst_fab_n`` may be asserted alone at any
-time. Each asserts at once and is released through its own synchronizer (the
-specification, section "Clocks, modes and resets"). At power-up:
+time, for at least as long as the interface specification, section "AHB-Lite slave",
+requires. Each asserts at once and is released through its own synchronizer, except
+that the AHB slave sees ``rst_core_n`` at ``clk_fab`` edges only (the specification,
+section "Clocks, modes and resets"). At power-up:
 
 #. Hold all three resets low with ``clk_core``, ``clk_smp`` and ``clk_fab`` running,
    ``rst_fab_n`` for at least three ``clk_fab`` edges. The AHB outputs and ``scan_out``
@@ -565,7 +567,9 @@ Entry into scan test works with ``clk_core`` stopped:
 #. Shift with ``scan_en`` high through ``scan_in[7:0]`` and ``scan_out[7:0]``.
 
 A pulse on ``rst_core_n`` during test does not stop the core tree, and with
-``scan_mode`` high the reset pins act without their synchronizers. ``scan_mode`` must
+``scan_mode`` high the reset pins act without their reset synchronizers. The AHB
+slave's copy of ``rst_core_n`` is a plain synchronizer, which then follows the pin two
+``clk_scan`` edges late. ``scan_mode`` must
 stay static during a test. To leave test mode, hold ``rst_core_n`` low, lower
 ``scan_mode``, start ``clk_core`` and release the reset.
 

@@ -68,12 +68,21 @@ when it:
 
 * has another size or an unaligned address;
 * falls outside the regions below, or writes the readout region;
-* addresses a register or the beam model memory while the core is in reset, that is
-  while ``rst_core_n`` is low and until its release has reached the fabric side (at
-  most 10 ``clk_core`` cycles and then 3 fabric cycles after the pin rises, since the
-  core clock restarts through the muxes' synchronizers first).
+* addresses a register or the beam model memory while the core is in reset, as the
+  slave sees it (below).
 
 An access that ends with ERROR has no effect.
+
+The slave takes ``rst_core_n`` through a two-flop synchronizer on ``clk_fab``, so it
+sees the reset at the third ``clk_fab`` edge after the pin falls, or at the fourth if
+the first flop goes metastable. A register or model access that ends by that edge
+completes as usual, and a read returns the value read before the reset. Every such
+access still pending at that edge ends with ERROR and is not carried out after the
+release. The slave sees the core in reset until the release has reached the fabric
+side, at most 10 ``clk_core`` cycles and then 3 fabric cycles after the pin rises,
+since the core clock restarts through the muxes' synchronizers first. Hold
+``rst_core_n`` low for at least three ``clk_fab`` edges, so that the slave sees every
+core reset before the core can take a request again.
 
 The slave's outputs take the fabric reset synchronously: from the third ``clk_fab``
 edge after ``rst_fab_n`` falls until the release, ``ahb_hreadyout`` is high,
@@ -201,8 +210,9 @@ flag sets, or one cycle before              event wins), and with FAULT_IRQ_EN s
 Two AHB transfers back to back              The second waits until the first has ended.
                                             Order is kept.
 rst_core_n alone in mid-traffic             See the specification's reset table. AHB
-                                            accesses to core resources end with ERROR until
-                                            the release reaches the fabric, then complete
+                                            accesses to core resources end with ERROR while
+                                            the slave sees the core in reset (section
+                                            "AHB-Lite slave"), then complete
                                             normally. CTRL, the flags, the beam models
                                             and the calibration table are lost, and irq
                                             falls within 6 fabric cycles of the pin
@@ -227,8 +237,11 @@ rst_fab_n alone in mid-traffic              An access in progress is abandoned, 
                                             is still high it returns within 8 fabric
                                             cycles of the pin rising.
                                             clk_fab must run while rst_fab_n is low.
-Register access pending at rst_core_n       Ends with ERROR. It is not carried out after
-                                            the release.
+Register access pending at rst_core_n       Ends with ERROR if still pending when the
+                                            slave sees the reset, and is then not carried
+                                            out after the release. One that ends before
+                                            completes as usual (section "AHB-Lite
+                                            slave").
 ==========================================  ==================================================
 
 Scan test

@@ -446,7 +446,10 @@ together with the sample and fabric trees. ``clk_smp`` and ``clk_fab`` pass thro
 plain test muxes at their pins.
 
 Each reset pin has its own synchronizer (asynchronous assert, synchronous release),
-bypassed by the raw pin while ``scan_mode`` is high. The FIFO pointers of both sides
+bypassed by the raw pin while ``scan_mode`` is high. The AHB slave alone takes
+``rst_core_n`` as data, through a two-flop synchronizer on the fabric clock that the
+fabric reset clears, so it sees the core reset assert and release at ``clk_fab`` edges
+only. That synchronizer has no bypass. The FIFO pointers of both sides
 are reset while either ``rst_smp_n`` or ``rst_core_n`` is low, each side releasing
 through its own synchronizer.
 
@@ -457,8 +460,9 @@ reset alone                  outcome
                              disabled, both interrupt enables and the sticky flags
                              clear), so ``irq`` falls. The core-clocked macro contents
                              become undefined and the FIFO is emptied. AHB accesses to
-                             core resources end with ERROR until the release has
-                             reached the fabric side.
+                             core resources end with ERROR while the AHB slave sees the
+                             core in reset (interface specification, section
+                             "AHB-Lite slave").
 ``rst_smp_n``                The capture registers and the FIFO are emptied. The core
                              sees a FIFO reset, which is a stream fault, and restarts
                              reading after the release. The FIFO's core side is reset

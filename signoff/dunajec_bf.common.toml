@@ -106,7 +106,8 @@ reason = "overflow flag as a toggle from the sample side, synchronized into the 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_slave.hs_req", "u_reg_bank.hs_ack", "u_reg_bank.hs_idle", "u_reg_bank.hs_alive"]
-reason = "four-phase register handshake between the fabric and the core, and the core's out-of-reset level"
+gated_by = ["u_clock_reset.u_fab_core_sync.stage2"]
+reason = "four-phase register handshake between the fabric and the core, and the core's out-of-reset level. On the fabric side the synchronized core reset holds the status synchronizer's inputs low"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -135,9 +136,15 @@ to = ["u_clock_reset.divider_q"]
 reason = "the raw core reset clears the W/2 divider at once, as it does the clock mux enables; the divider restarts on clk_core, its only clock, and its output is the core_n clock, not data"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+to = ["u_clock_reset.u_fab_core_sync.stage1"]
+reason = "the AHB slave takes the core reset as data, through a two-flop synchronizer on the fabric clock that only rst_fab_n clears, so that no fabric register sees it change between clk_fab edges"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_smp_n", "rst_fab_n"]
-reason = "each reset pin asserts at once and releases through two-flop synchronizers in every domain that it resets"
+reason = "apart from the divider and the clock mux enables, each reset pin reaches only the two-flop reset synchronizers of the domains that it resets (u_core_reset, u_core_fifo_reset, u_smp_reset, u_smp_fifo_reset, u_fab_reset) and the clear of u_fab_core_sync. Assertion is at once and release is synchronous. Each synchronizer clears registers of its own clock only, and what leaves such a domain is either synchronized on the other side or, as the register bank's read_data, has no reset"
 
 [decks]
 extra_rules = true
