@@ -48,7 +48,11 @@ module lag_cell (
     end
   end
 
+  // The clock stops in a core reset and restarts two edges before the
+  // release, so the check needs rst_n high at each edge of its window, or it
+  // would judge a strobe that the reset has flushed.
   assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n && $past(rst_n, 1) && $past(rst_n, 2) &&
     $past(strobe, 2) |-> (accumulator_i[0] == $past(term_i)) && (accumulator_q[0] == $past(term_q)))
     else $error("accumulators did not restart with the strobe word's term");
 

@@ -80,6 +80,12 @@ module lag_corr #(
   // local beam j in cycle 4 + j. The lag cells then clear that beam's
   // accumulators, which hold the word's first term from cycle 6 + j, as each
   // cell checks.
+  //
+  // The clock stops in a core reset and restarts two edges before the
+  // release. The checks that follow a strobe on from the FIFO register need
+  // rst_n high at this edge and at each edge back to it, or they would expect
+  // a strobe that the reset has flushed. The beam checks all take the window
+  // of beam 3.
   logic [1:0] clear_beam;
   logic       strobe_in_fifo;
 
@@ -88,6 +94,8 @@ module lag_corr #(
 
   for (genvar beam = 0; beam < 4; beam++) begin : g_latency
     assert property (@(posedge clk) disable iff (!rst_n)
+      rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) &&
+      $past(rst_n, 4) && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) &&
       $past(strobe_in_fifo, 4 + beam) |-> (wiped_strobe == 4'hf) && (clear_beam == 2'(beam)))
       else $error("unit %0d beam %0d: strobe late for its accumulators in cycle %0d", UNIT, beam, 6 + beam);
 
@@ -97,6 +105,8 @@ module lag_corr #(
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) &&
+    $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) && $past(rst_n, 8) &&
     $past(strobe_in_fifo, 8) |-> dump_loaded)
     else $error("unit %0d: dump_loaded missing 8 cycles after the strobe", UNIT);
 
