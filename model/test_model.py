@@ -509,6 +509,28 @@ def test_load_at_names_the_strobe():
     assert [beam for beam, _, number in result.loads if number > 2] == [0, 1]
 
 
+@pytest.mark.parametrize("stop, strobe", [(STROBES[0] - 1, False), (STROBES[0], True)])
+def test_stop_at_the_first_epoch_word(stop, strobe):
+    # Either the stop comes first and the bits wait for the next run, or the
+    # strobe does and its fault clears the armed loads.
+    host = Host()
+    host.write(stop, dm.REG_CTRL, 0)
+    host.read(stop, dm.REG_EPOCH_COUNT, "count")
+    host.read(stop, dm.REG_STATUS, "status")
+    host.read(stop, dm.REG_BEAM_UPDATE, "pending")
+    host.write(stop + 10, dm.REG_STATUS, dm.STICKY_MASK)
+    host.write(STROBES[1] + 50, dm.REG_CTRL, dm.CTRL_ENABLE | dm.CTRL_IRQ_EN)
+    host.read(STROBES[4] + 50, dm.REG_ALIGNED, "aligned")
+    host.read(STROBES[4] + 50, dm.REG_LOAD_EPOCH, "load epoch")
+    _, values = host.run()
+    if strobe:
+        assert values == {"count": 1, "status": dm.FLAG_RESTART, "pending": 0, "aligned": 0,
+                          "load epoch": 0}
+    else:
+        assert values == {"count": 0, "status": 0, "pending": 0xFF, "aligned": 0xFF,
+                          "load epoch": 2}
+
+
 def test_rate_switch_and_disable_set_restart():
     host = Host()
     switch = STROBES[3] + 50

@@ -186,6 +186,10 @@ module sample_ingress (
   end
 
   // READ DECISION
+  // The seek state enters the epoch word only if the run goes on in that
+  // cycle. A stop, a rate switch or a FIFO reset there leaves the word out,
+  // because no fault is taken outside the run state to clear what its
+  // strobe would start.
   always_comb begin
     fifo_read = 1'b0;
     word_enter = 1'b0;
@@ -196,7 +200,7 @@ module sample_ingress (
       end
       SEEK: begin
         fifo_read = slot_end && head_valid;
-        word_enter = fifo_read && head_epoch;
+        word_enter = fifo_read && head_epoch && enable && fifo_up && !rate_switch;
       end
       RUN: begin
         fifo_read = slot_end && head_valid;
