@@ -133,9 +133,9 @@ offset  name          type  fields
 0x28    LOAD_EPOCH    RO    strobe number of the last applied model load.
 0x2C    MAP_COUNT     RO    [15:0] maps published, [31:16] maps dropped, each wrapping.
 0x30    FAULT_COUNT   RO    [15:0] stream faults, wrapping.
-0x34    LOAD_AT       RW    [31:0] strobe number at which pending loads apply (compared
-                            for equality with the 32-bit strobe number), 0 for the
-                            next pass. Reset 0.
+0x34    LOAD_AT       RW    [31:0] strobe number at which pending loads apply, 0 for the
+                            next pass. A pass also takes them once this strobe is at
+                            most one past its own (signed 32-bit difference). Reset 0.
 ======  ============  ====  =============================================================
 
 Other offsets below 0x100 end with ERROR. Writes to read-only fields are ignored, and
@@ -275,8 +275,9 @@ Stop: write ``CTRL`` with ``ENABLE``, ``IRQ_EN`` and ``FAULT_IRQ_EN`` at 0, then
 Beam update: write the beam's four model words, then ``LOAD_AT`` (a strobe number at
 least two past ``EPOCH_COUNT``, or 0 for as soon as possible), then its update bit.
 Poll ``BEAM_UPDATE`` until the bit clears. The load applies at the strobe that
-``LOAD_EPOCH`` gives afterwards. Update bits are taken only while ``ENABLE`` is set, so
-beam updates and reloads are made only then.
+``LOAD_AT`` names, or at the strobe after the next pass if the bit was set after
+strobe ``LOAD_AT`` - 1. ``LOAD_EPOCH`` gives that strobe afterwards. Update bits are
+taken only while ``ENABLE`` is set, so beam updates and reloads are made only then.
 
 Interrupt: on ``irq``, read ``STATUS``. If any of ``STATUS[4:0]`` is set, write those
 bits back to ``STATUS``, which clears exactly the flags that were read, and report the

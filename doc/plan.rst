@@ -243,9 +243,10 @@ The host writes the model words and then sets the beam's bit in ``BEAM_UPDATE``.
 must not write a beam's model words while the beam's update bit is pending or armed,
 since the two 32-bit halves of a word are written apart. A weight pass starts at a
 strobe and first takes the pending update bits and clears them, but only when
-``LOAD_AT`` is 0 or equals the number of the strobe after its own. Otherwise the bits
-stay pending, so a host that sets ``LOAD_AT`` to a future strobe number has every
-load apply exactly there. For each
+``LOAD_AT`` is 0 or names the strobe after its own or an earlier one, judged by the
+signed 32-bit difference of the strobe numbers. Otherwise the bits stay pending. A
+load whose bit is set before strobe ``LOAD_AT`` - 1 therefore applies exactly at
+strobe ``LOAD_AT``, and one set later applies at the strobe after the next pass. For each
 beam so taken, the pass loads word 0 into the steering state, holds words 1 to 3 in
 shadow registers and arms the beam. At the strobe that swaps in the pass's weights,
 each armed beam sets ``theta = theta0``, ``f``, ``q = q0``, ``r``, the chip state

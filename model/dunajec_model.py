@@ -574,7 +574,9 @@ class DunajecModel:
         self.steering_known = [False] * self.beams
 
     def _takes(self, number):
-        return self.pending if self.load_at in (0, (number + 1) & MASK32) else 0
+        # LOAD_AT at or before the next strobe, by the signed 32-bit difference
+        ahead = (self.load_at - number - 1) & MASK32
+        return self.pending if self.load_at == 0 or ahead == 0 or ahead >= 1 << 31 else 0
 
     def _weight_pass(self, number):
         taken = self._takes(number)

@@ -933,16 +933,15 @@ def case_strobes(windows):
     c.read("ALIGNED", earliest=c.window(9)[0])
     c.read("LOAD_EPOCH")
 
-    # A LOAD_AT in the past holds the bits until LOAD_AT is written with 0.
+    # A LOAD_AT that has passed holds nothing, so the next pass takes the bits.
     c.read("STATUS", earliest=missing + GUARD)
     c.read("FAULT_COUNT")
     models = c.model_writes([0, 2, 5], RELOAD_HALVES)
     for command in models:
         c.put(command)
-    c.write("BEAM_UPDATE", 0x25)
-    c.read("BEAM_UPDATE", earliest=c.window(16)[0])
+    c.update([0, 2, 5], at=19)
+    c.read("BEAM_UPDATE", earliest=c.window(18)[0])
     c.read("LOAD_AT")
-    c.write("LOAD_AT", 0, earliest=c.window(17)[0], latest=c.window(17)[1])
     c.fill_models(models, c.strobe(19))
     c.write("STATUS", dm.STICKY_MASK)
     c.read("LOAD_EPOCH", earliest=c.window(19)[0])
@@ -1182,8 +1181,8 @@ reset_fab    ff ff ff ff   N, fabric reset in mid-traffic, register read right a
                            allow, at the strobe that ``LOAD_AT`` names
 strobes      52 25         an extra strobe during the readout of the dump that would complete
                            the first block, with update bits held over it by ``LOAD_AT``, then
-                           a missing strobe and update bits held by a ``LOAD_AT`` in the past
-                           until ``LOAD_AT`` is written with 0
+                           a missing strobe and a reload under a ``LOAD_AT`` that has passed,
+                           which the next pass takes
 faults       55 aa         FIFO underflow (stalled sample clock), overflow (fast sample clock)
                            during a map pass, each followed by a reload, and ``ENABLE`` cleared
                            while running

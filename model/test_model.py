@@ -497,16 +497,41 @@ def test_load_at_names_the_strobe():
     host.read(STROBES[6] + 50, dm.REG_BEAM_UPDATE, "taken")
     host.read(STROBES[7] + 50, dm.REG_LOAD_EPOCH, "load epoch")
 
-    # a LOAD_AT in the past holds the bits until it is cleared
+    # a LOAD_AT that has passed holds nothing, so the next pass takes the bits
     host.write(STROBES[8] + 50, dm.REG_BEAM_UPDATE, 0x02)
-    host.read(STROBES[10] + 50, dm.REG_BEAM_UPDATE, "past")
-    host.read(STROBES[10] + 50, dm.REG_LOAD_AT, "load at")
-    host.write(STROBES[10] + 60, dm.REG_LOAD_AT, 0)
+    host.read(STROBES[9] + 50, dm.REG_BEAM_UPDATE, "past")
+    host.read(STROBES[9] + 50, dm.REG_LOAD_AT, "load at")
+    host.read(STROBES[10] + 50, dm.REG_LOAD_EPOCH, "late epoch")
     result, values = host.run()
-    assert values == {"held": 0x01, "taken": 0, "load epoch": 8, "past": 0x02, "load at": 8}
+    assert values == {"held": 0x01, "taken": 0, "load epoch": 8, "past": 0, "load at": 8, "late epoch": 11}
     assert (0, STROBES[7], 8) in result.loads
-    assert (1, STROBES[12], 13) in result.loads
+    assert (1, STROBES[10], 11) in result.loads
     assert [beam for beam, _, number in result.loads if number > 2] == [0, 1]
+
+
+def test_load_at_two_past_the_count_read_before_a_strobe():
+    # The Beam update sequence with strobe 6 between the EPOCH_COUNT read and the update bit
+    host = Host()
+    host.read(STROBES[4] + 50, dm.REG_EPOCH_COUNT, "count")
+    host.write(STROBES[5] - 30, dm.REG_LOAD_AT, 7)
+    host.write(STROBES[5] + 30, dm.REG_BEAM_UPDATE, 0x04)
+    host.read(STROBES[5] + 50, dm.REG_BEAM_UPDATE, "held")
+    host.read(STROBES[6] + 50, dm.REG_BEAM_UPDATE, "taken")
+    host.read(STROBES[7] + 50, dm.REG_LOAD_EPOCH, "load epoch")
+    result, values = host.run()
+    assert values == {"count": 5, "held": 0x04, "taken": 0, "load epoch": 8}
+    assert (2, STROBES[7], 8) in result.loads
+
+
+@pytest.mark.parametrize("load_at, number, taken", [
+    (0, 5, True), (6, 5, True), (3, 5, True), (7, 5, False),
+    (6 + 2**31 - 1, 5, False), (6 + 2**31, 5, True),
+    (0, 0xFFFFFFFF, True), (1, 0xFFFFFFFF, False), (0xFFFFFFFF, 0xFFFFFFFE, True)])
+def test_load_at_within_half_the_count_range(load_at, number, taken):
+    model = dm.DunajecModel(8)
+    model.pending = 0x81
+    model.load_at = load_at
+    assert model._takes(number) == (0x81 if taken else 0)
 
 
 @pytest.mark.parametrize("stop, strobe", [(STROBES[0] - 1, False), (STROBES[0], True)])

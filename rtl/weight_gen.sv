@@ -69,7 +69,7 @@ module weight_gen #(
   logic [BEAMS-1:0]      taken;
   logic [BEAMS-1:0]      armed;
   logic [BEAMS-1:0]      pending_all;     // pending bits with a write of this cycle
-  logic [31:0]           load_target;     // LOAD_AT - 1, the strobe whose pass takes the bits
+  logic [31:0]           load_target;     // LOAD_AT - 1, the first strobe whose pass takes the bits
   logic                  load_now;
   logic                  arm_allowed;     // no stream fault since the swap
   logic [4:0]            pass_cycle;
@@ -166,10 +166,11 @@ module weight_gen #(
   assign swap_ready = !pass_busy;
   assign arm = stream_fault ? '0 : armed;
 
-  // A pass takes the pending bits only when LOAD_AT is 0 or names the
-  // strobe after its own.
+  // A pass takes the pending bits when LOAD_AT is 0 or names the strobe
+  // after its own or an earlier one. The signed difference keeps a LOAD_AT
+  // that has already passed from holding the bits until the count wraps.
   assign pending_all = update_pending | (update_set ? update_bits : '0);
-  assign load_now = (load_at == 32'd0) || (load_target == epoch_count);
+  assign load_now = (load_at == 32'd0) || ($signed(load_target - epoch_count) <= 0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
