@@ -25,20 +25,20 @@ foreach inst [$block getInsts] {
 puts [format "cells %.0f um2, scan growth %.0f um2, macros %.0f um2" $cell_area $scan_growth $macro_area]
 
 # OUTLINE
-# The core holds the cells with every flop already a scan flop, and the
-# macros, at 62% and 1.2:1, wider east-west. The die adds eight rows
-# (30.24 um) a side.
-set utilization 0.62
-set aspect 1.2
+# Fixed at RTL freeze, where the core held the cells with every flop already
+# a scan flop, and the macros, at 62% and 1.2:1, wider east-west. Later
+# netlists keep that outline, so the abstract and the pins stay where chip
+# integration placed them. The die adds eight rows (30.24 um) a side.
+set core_width 2540.16
+set core_height 2116.80
 set margin 30.24
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $aspect / $site_width)}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts "core $core_width x $core_height um, die $die_width x $die_height um"
+set utilization [expr {($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]
+puts [format "core %.2f x %.2f um, die %.2f x %.2f um, starting utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
