@@ -103,13 +103,14 @@ SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_slgcp_1 sg13
 FORCE:
 
 # LAYOUT STAGES
-# stage name, input checkpoint, and the corners: from the clock tree on,
-# every stage times and repairs the slow and the fast corner together.
+# stage name, input checkpoint, the corners and any further input file: from
+# the clock tree on, every stage times and repairs the slow and the fast
+# corner together.
 PNR_HOOKS := $(PNR_ECO_ROUND) $(PNR_ROUTE_CHECKS)
 
 define layout_stage
-$(B)/$(1).stamp: $(2) flow/$(1).tcl flow/load.tcl $(SDC_FILES) $(PNR_HOOKS) FORCE
-	$$(call stamp,$(2) flow/$(1).tcl flow/load.tcl $(SDC_FILES) $(PNR_HOOKS),$(1) $(PNR_CTS_ARGS))
+$(B)/$(1).stamp: $(2) flow/$(1).tcl flow/load.tcl $(SDC_FILES) $(PNR_HOOKS) $(4) FORCE
+	$$(call stamp,$(2) flow/$(1).tcl flow/load.tcl $(SDC_FILES) $(PNR_HOOKS) $(4),$(1) $(PNR_CTS_ARGS))
 
 $(B)/$(1).odb: $(B)/$(1).stamp
 	FLOW_DIR=$(B) STAGE=$(1) INPUT=$(2) $(3) $(PNR_RUN) flow/$(1).tcl > $(B)/$(1).log 2>&1 || { tail -30 $(B)/$(1).log; exit 1; }
@@ -118,7 +119,8 @@ endef
 
 BOTH_CORNERS := FAST_LIBS="$(FAST_LIBS)"
 
-$(eval $(call layout_stage,floorplan,$(B)/synth.v))
+# The floorplan places the pins where the hand-off's pin order has them.
+$(eval $(call layout_stage,floorplan,$(B)/synth.v,,views/pin_order.csv))
 $(eval $(call layout_stage,scan_swap,$(B)/floorplan.odb))
 $(eval $(call layout_stage,power_grid,$(B)/scan_swap.odb))
 $(eval $(call layout_stage,global_place,$(B)/power_grid.odb))

@@ -164,35 +164,43 @@ if {$corner_cells < 12} {
 # Sample bus at the centre of the west edge, AHB-Lite and the interrupt in
 # the window between the beam model and the readout macros, scan ports in
 # the west half of the south edge, and the core clock, its reset and the
-# scan clock within 100 um of the south-west corner.
-proc ports_matching {patterns} {
-  set names {}
-  foreach port [$::block getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$port getName]]} {
-        lappend names [$port getName]
-        break
-      }
+# scan clock within 100 um of the south-west corner. Each pin keeps the
+# place that the hand-off's pin order gives it (views/pin_order.csv, written
+# from the signed-off layout), so that a new netlist leaves the abstract's
+# pins where chip integration has them. Pins are 0.2 um wide and reach
+# 0.72 um into the die.
+set pin_width 0.2
+set pin_depth 0.72
+set pin_file [open views/pin_order.csv]
+set pins_placed 0
+foreach line [split [read $pin_file] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#" || [string match side,* $line]} {
+    continue
+  }
+  lassign [split $line ,] side order name direction layer position
+  switch $side {
+    north {
+      set location [list $position [expr {$die_height - $pin_depth / 2}]]
+      set size [list $pin_width $pin_depth]
+    }
+    south {
+      set location [list $position [expr {$pin_depth / 2}]]
+      set size [list $pin_width $pin_depth]
+    }
+    west {
+      set location [list [expr {$pin_depth / 2}] $position]
+      set size [list $pin_depth $pin_width]
+    }
+    default {
+      error "pin order: $name on side $side"
     }
   }
-  if {![llength $names]} {
-    error "no port matches $patterns"
-  }
-  return $names
+  place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+  incr pins_placed
 }
-
-set half_height [expr {$die_height / 2}]
-set model_box [[lindex $model 0] getBBox]
-set readout_box [[lindex $readout 0] getBBox]
-set window_x0 [expr {[$model_box xMax] / double($dbu) + 20}]
-set window_x1 [expr {[$readout_box xMin] / double($dbu) - 20}]
-
-set_io_pin_constraint -pin_names [ports_matching {clk_core rst_core_n clk_scan}] -region bottom:35-95
-set_io_pin_constraint -pin_names [ports_matching {clk_smp rst_smp_n smp_data* smp_epoch}] \
-  -region left:[expr {$half_height - 250}]-[expr {$half_height + 250}]
-set_io_pin_constraint -pin_names [ports_matching {clk_fab rst_fab_n ahb_* irq}] -region top:$window_x0-$window_x1
-set_io_pin_constraint -pin_names [ports_matching {scan_mode scan_en scan_in* scan_out*}] \
-  -region bottom:120-[expr {$die_width / 2}]
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+close $pin_file
+if {$pins_placed != [llength [$block getBTerms]]} {
+  error "pin order: $pins_placed pins placed of [llength [$block getBTerms]] ports"
+}
 
 write_checkpoint_files
