@@ -136,9 +136,21 @@ floorplan: $(B)/power_grid.odb
 place: $(B)/placed.ok $(B)/placed_wide.txt $(B)/placed_narrow.txt
 
 # The placed design must have no unconstrained endpoint or unclocked register.
-$(B)/placed.ok: $(B)/detail_place.odb
-	@if grep -E -A20 $(PNR_UNCONSTRAINED) $(B)/placed_check_setup.rpt; then exit 1; fi
+$(B)/placed.ok: $(B)/detail_place.odb $(B)/placed_endpoints.txt scripts/check_routed.py
+	python3 scripts/check_routed.py $(B) $(SIGNOFF_CONFIG) --placed
 	touch $@
+
+# ENDPOINTS
+# Each endpoint that the timer's setup check lists, timed again as bounded by
+# an exception or left unconstrained (scripts/bounded_endpoints.tcl), for the
+# placed and the final database.
+$(B)/placed_endpoints.txt: $(B)/detail_place.odb scripts/bounded_endpoints.tcl
+	FLOW_DIR=$(B) STAGE=report INPUT=$(B)/detail_place.odb BUILT=0 REPORT=$@ $(PNR_RUN) scripts/bounded_endpoints.tcl \
+	  > $(B)/placed_endpoints.log 2>&1 || { tail $(B)/placed_endpoints.log; rm -f $@; exit 1; }
+
+$(F)/final_endpoints.txt: $(F)/final.odb scripts/bounded_endpoints.tcl
+	FLOW_DIR=$(F) STAGE=report INPUT=$(F)/final.odb BUILT=1 REPORT=$@ $(PNR_RUN) scripts/bounded_endpoints.tcl \
+	  > $(F)/final_endpoints.log 2>&1 || { tail $(F)/final_endpoints.log; rm -f $@; exit 1; }
 
 # PLACED TIMING BY MODE
 $(B)/placed_%.txt: $(B)/detail_place.odb flow/report_timing.tcl constraints/%.sdc
@@ -513,7 +525,7 @@ clock-table-bad: $(CLOCK_DB) scripts/clock_insertion.tcl scripts/clock_table.py
 # that matches nothing, an illegal macro or an unconnected supply.
 MODES := wide narrow shift capture
 
-routed-checks: $(foreach mode,$(MODES),$(F)/routed_$(mode).txt) scripts/check_routed.py
+routed-checks: $(foreach mode,$(MODES),$(F)/routed_$(mode).txt) $(F)/final_endpoints.txt scripts/check_routed.py
 	python3 scripts/check_routed.py $(F) $(SIGNOFF_CONFIG) $(MODES)
 
 # EQUIVALENCE
