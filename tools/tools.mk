@@ -41,8 +41,6 @@ SYNTH_FATAL = 'SDC-002'
 like_followed = sed -n -E 's/.*\[FLOW-063\] ([0-9]+ of [0-9]+) operators.*/\1/p' $(1)
 like_new_keys = awk 'NR==FNR {k[$$1]; next} !($$1 in k)' $(2) $(1) | wc -l
 
-# Lines of the timer's own check that stop the flow after placement.
-PNR_UNCONSTRAINED = 'unconstrained endpoints|unclocked register'
 
 # simulator: memory macro models as library files
 SIM_MACRO_LIB = $(addprefix -v ,$(MACRO_MODELS))
