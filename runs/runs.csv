@@ -37,3 +37,6 @@ eco_14a,make signoff --record from a clean clone (SIGNOFF OPEN: 30 checks passed
 eco_14b,make release on eco_14a's database (SIGNOFF FAIL on equiv alone: 258 registers undecided; 31 checks passed; record 18 of 18),0.170,0.000,0.067,,0,2893043,80db83d
 eco_14c,make final from a clean clone of release 1.4's commit (route_10's final DEF bef46f8b rebuilt byte for byte in 5 min),,,,,,,cdf7772
 ci_14,.ci/run from a clean clone (27 passed; 0 failed; 31 min 37 s; ECO final DEF 6292ff4c and route_10's DEF bef46f8b rebuilt byte for byte),,,,,,,80db83d
+trial_11a,flow of the mended RTL with the die sized from the netlist (2582.40 x 2162.16 um; the pin placer moved the pins; routed slack positive in four modes),,,,,0,,31a21d7
+trial_11b,flow with the outline fixed at RTL freeze and the pins left to the placer (AHB-Lite pins reordered on the north edge; core_n 2.768 ns),,,,,0,,081388c
+route_11,detailed route and sign-off in four modes with the extra DRC rules (release 1.6: revision 0x02 and four RTL mends; outline and pins of release 1.4; SIGNOFF PASS; own checks 12 passed 2 failed and mended after),0.348,0.000,0.058,,0,2863653,3dcc115
