@@ -9,15 +9,11 @@ notes give what the chip around it needs for its floorplan, timing and test. The
 and registers are in the interface specification, and the function in the
 specification.
 
-The block delivered is revision 0x02 (release 1.5): release 1.4's routed database
-with one functional ECO, run eco_11, which adds ``CTRL.FAULT_IRQ_EN`` (section
-"Revision 0x02" below). Figures come from the routed database of run route_10, the
-signed-off run of release 1.4, unless a table names another run. The ECO moved no
-cell and rerouted 44 of the 123,216 nets next to its 13 cells, so the placed, clock
-and supply figures of run route_10 hold for revision 0x02 within the limits that
-section gives. Run route_10's placement is run route_8's byte for byte (only the
-clock tree stage and the stages after it changed), so the tables of placed figures
-that name run route_8 hold for it unchanged.
+The block delivered is revision 0x02 (release 1.6), laid out by run route_11 in the
+outline and with the pins of release 1.4 (section "Revision 0x02" below). Figures
+come from the routed database of run route_11 unless a table names another run. A
+table that names run route_10 or route_8 was not run again, and gives release 1.4's
+layout, whose cells and wires differ from release 1.6's.
 
 Revision 0x02
 -------------
@@ -30,16 +26,20 @@ behaves as revision 0x01 except ``ID[7:0]``. The bit, the bounds of ``irq`` and 
 host sequences are in the interface specification ("Registers", "Requests that meet",
 "Host sequences" and "Revisions").
 
+Release 1.6 also mends four defects of the RTL, which change what is seen at the
+ports in three places: a Stop, a rate switch or a FIFO reset at a run's first epoch
+word never gives a strobe without a fault, a ``LOAD_AT`` that has passed no longer
+holds an update bit, and the AHB slave sees a core reset at the third or fourth
+``clk_fab`` edge after ``rst_core_n`` falls, which must therefore be held low for at
+least three ``clk_fab`` edges (the interface specification, section "AHB-Lite
+slave").
+
 In the views:
 
-- LEF abstract and pin order: unchanged, byte for byte (views/).
-- Netlists: 13 more cells (one scan flop and 12 gates in the register bank) and 13
-  more nets. The new flop is the 3,735th of chain 7, between ``u_reg_bank.irq_en`` and
-  ``u_weight_gen.load_target[0]``, so the chains hold 29,878 flops.
-- GDS and SPEF: the new cells in free sites beside the registers they feed, and the
-  wires of the 44 rerouted nets. No wire of the core clock distribution moved.
-- Liberty models and SDCs: written again from the ECO's database. The port budgets
-  and clocks are unchanged (run eco_11 gives the slack and insertion).
+- LEF abstract and pin order: the outline and every pin as in release 1.4; only the
+  pins' antenna areas changed (views/).
+- Netlists, GDS, SPEF, Liberty models and SDCs: written from run route_11's database.
+  The port budgets and clocks are unchanged.
 
 Views
 -----
@@ -127,23 +127,23 @@ nominal extraction, which the read-back confirms.
 ========  =======  ============  ============  ==================
 corner    factor   nets          capacitance   resistors, summed
 ========  =======  ============  ============  ==================
-slow      1.12     123,080       882.0 pF      22.06 Mohm
-typ       1.0      123,080       787.5 pF      22.06 Mohm
-fast      0.88     123,080       693.0 pF      22.06 Mohm
+slow      1.12     119,156       877.1 pF      21.42 Mohm
+typ       1.0      119,156       783.1 pF      21.42 Mohm
+fast      0.88     119,156       689.1 pF      21.42 Mohm
 ========  =======  ============  ============  ==================
 
 The capacitance of each file equals sign-off's wire capacitance at that corner on the
-same database (run route_10: 882.0, 787.5 and 693.0 pF). Timed with these files and the delivered SDCs, the worst
+same database (run route_11: 877.1, 783.1 and 689.1 pF). Timed with these files and the delivered SDCs, the worst
 slack lies within 2 ps of sign-off's (build/views/work/slack_MODE.txt):
 
 ==========================  ============  ===========
-slack, run route_10         these views   sign-off
+slack, run route_11         these views   sign-off
 ==========================  ============  ===========
-setup, wide, slow           +0.169 ns     +0.170 ns
-setup, narrow, slow         +1.451 ns     +1.449 ns
-setup, shift, slow          +0.258 ns     +0.260 ns
-setup, capture, slow        +14.355 ns    +14.355 ns
-hold, every mode, fast      +0.067 ns     +0.067 ns
+setup, wide, slow           +0.348 ns     +0.348 ns
+setup, narrow, slow         +1.514 ns     +1.511 ns
+setup, shift, slow          +0.810 ns     +0.810 ns
+setup, capture, slow        +14.392 ns    +14.393 ns
+hold, every mode, fast      +0.058 ns     +0.058 ns
 ==========================  ============  ===========
 
 The extraction that the layout flow's own reports use is another engine, and gave
@@ -189,17 +189,17 @@ corners loaded, and the file ends with ``set_propagated_clock [all_clocks]``.
 =======  ======  ===========================================================================
 mode     clock   reference pin
 =======  ======  ===========================================================================
-wide     fabric  ``u_ahb_slave.pending_addr[7]$_DFFE_PN0P_/CLK``
-narrow   fabric  ``u_ahb_slave.pending_addr[7]$_DFFE_PN0P_/CLK``
-shift    scan    ``g_unit[1].u_lag_corr.g_lag[11].u_cell.accumulator_i[2][8]$_DFF_PN0_/CLK``
-capture  scan    ``g_unit[1].u_lag_corr.g_lag[11].u_cell.accumulator_i[2][8]$_DFF_PN0_/CLK``
+wide     fabric  ``u_ahb_slave.hrdata_q[14]$_DFFE_PN0P_/CLK``
+narrow   fabric  ``u_ahb_slave.hrdata_q[14]$_DFFE_PN0P_/CLK``
+shift    scan    ``g_unit[0].u_lag_corr.g_lag[19].u_cell.accumulator_q[3][15]$_DFF_PN0_/CLK``
+capture  scan    ``g_unit[0].u_lag_corr.g_lag[19].u_cell.accumulator_q[3][15]$_DFF_PN0_/CLK``
 =======  ======  ===========================================================================
 
 Sign-off times one corner a session and picks the reference pin for each corner
 alone. On run route_4's database that gave the same pin at the slow corner and another
 fabric register at the typical and fast corners, whose arrival differed from the
 delivered pin's by 1.0 ps and 1.8 ps, so the AHB budgets of the delivered SDCs lie
-within 2 ps of the ones that the block was signed off to. On run route_10 the worst
+within 2 ps of the ones that the block was signed off to. On run route_11 the worst
 slack through the delivered SDCs equals sign-off's within 2 ps in every mode (table
 above).
 
@@ -325,7 +325,7 @@ clocked at that mean. The limits (3.0 ns and 0.6 ns of skew for the core clock,
 2.7 ns and 0.5 ns for the sample and fabric clocks) bind at the slow corner only, and
 the other corners are information.
 
-Run route_10, all times in ns. Earliest, mean, latest and skew come from ``make
+Run route_11, all times in ns. Earliest, mean, latest and skew come from ``make
 clock-table`` (the layout tool's timer on the routed database, with the SPEF of each
 corner from the views and the 5% late derate). The sign-off mean and port skew come from
 sign-off's clocks check on the same DEF, which takes the mean without the derate. Port
@@ -336,28 +336,28 @@ in ``shift`` and ``capture``.
 ===============  =======  ========  =====  ======  =====  ===============  =========
 clock (mode)     corner   earliest  mean   latest  skew   sign-off mean    port skew
 ===============  =======  ========  =====  ======  =====  ===============  =========
-core_w (wide)    slow     1.996     2.172  2.260   0.264  2.067
-core_w (wide)    typical  1.352     1.467  1.522   0.171  1.396
-core_w (wide)    fast     0.974     1.058  1.094   0.119  1.007
-core_n (narrow)  slow     2.546     2.722  2.811   0.264  2.592
-core_n (narrow)  typical  1.699     1.814  1.869   0.171  1.727
-core_n (narrow)  fast     1.206     1.290  1.325   0.119  1.228
-sample           slow     1.449     1.462  1.486   0.037  1.393            0.012
-sample           typical  0.920     0.934  0.958   0.037  0.890            0.013
-sample           fast     0.626     0.636  0.656   0.030  0.606            0.008
-fabric           slow     0.993     1.034  1.145   0.152  0.984            0.038
-fabric           typical  0.640     0.662  0.755   0.115  0.630            0.025
-fabric           fast     0.442     0.455  0.531   0.089  0.432            0.018
-scan             slow     1.896     2.075  2.267   0.371  1.975
-scan             typical  1.292     1.406  1.486   0.194  1.338
-scan             fast     0.932     1.018  1.057   0.126  0.969
+core_w (wide)    slow     2.043     2.255  2.377   0.335  2.145
+core_w (wide)    typical  1.377     1.512  1.586   0.209  1.438
+core_w (wide)    fast     0.985     1.081  1.137   0.152  1.029
+core_n (narrow)  slow     2.591     2.802  2.925   0.335  2.667
+core_n (narrow)  typical  1.723     1.858  1.932   0.209  1.768
+core_n (narrow)  fast     1.217     1.313  1.369   0.152  1.250
+sample           slow     1.435     1.457  1.479   0.044  1.388            0.017
+sample           typical  0.914     0.932  0.949   0.035  0.888            0.018
+sample           fast     0.627     0.636  0.651   0.024  0.606            0.009
+fabric           slow     1.073     1.116  1.261   0.189  1.061            0.097
+fabric           typical  0.680     0.705  0.807   0.127  0.671            0.051
+fabric           fast     0.458     0.473  0.545   0.087  0.449            0.022
+scan             slow     1.938     2.152  2.402   0.464  2.048
+scan             typical  1.314     1.447  1.544   0.230  1.377
+scan             fast     0.947     1.040  1.099   0.152  0.990
 ===============  =======  ========  =====  ======  =====  ===============  =========
 
-Every clock meets its limits at the slow corner; ``core_n`` has 189 ps to spare. The
+Every clock meets its limits at the slow corner; ``core_n`` has 75 ps to spare. The
 core tree is a fixed distribution of drive 16 buffers on triple-width Metal4 and Metal5
 from the scan mux to 16 taps, with the tree builder's local trees below the taps; each
 of the core tree's clock gates has copies that serve at most six registers within
-50 um (specification, "Clock insertion budget"). The core clock's skew, 0.264 ns at
+50 um (specification, "Clock insertion budget"). The core clock's skew, 0.335 ns at
 the slow corner, is the spread between the earliest and the latest tap's sinks. The
 scan clock reaches all three trees through the test muxes, so its skew is the spread
 between the trees.
@@ -425,15 +425,15 @@ block and TopVia2 arrays at each crossing of a block strap of the same net. The 
 has no other supply entry.
 
 The static IR-drop budget is 3% a rail, shared between the block and the chip.
-Sign-off's ir check on run route_10 fed the block over all its TopMetal1 pin shapes
-at once as ideal supplies, at the power of the W workload (231.1 mW) at the typical
+Sign-off's ir check on run route_11 fed the block over all its TopMetal1 pin shapes
+at once as ideal supplies, at the power of the W workload (226.3 mW) at the typical
 corner (1.20 V):
 
 =====  ===================================  =========================
-rail   block's own drop, route_10 sign-off  left to the chip's grid
+rail   block's own drop, route_11 sign-off  left to the chip's grid
 =====  ===================================  =========================
-VDD    0.071% (0.853 mV)                    2.929% (35.15 mV)
-VSS    0.081% (0.966 mV)                    2.919% (35.03 mV)
+VDD    0.052% (0.621 mV)                    2.948% (35.38 mV)
+VSS    0.047% (0.566 mV)                    2.953% (35.43 mV)
 =====  ===================================  =========================
 
 The chip's share counts from its bumps or pads to the block's TopMetal1 straps,
@@ -445,7 +445,7 @@ straps, or land on them often enough that this drop stays small.
 Power
 ~~~~~
 
-For the chip's power budget, sign-off's power check on run route_10 at the typical
+For the chip's power budget, sign-off's power check on run route_11 at the typical
 corner (1.20 V, 25 C), with the activity of the bench's W workload and N case on the
 routed netlist (zero delay, so glitches are left out), in mW:
 
@@ -453,10 +453,10 @@ routed netlist (zero delay, so glitches are left out), in mW:
 run                              total    clock    clock by tree: core / sample /
                                                    fabric
 ===============================  =======  =======  ===============================
-W workload, whole run            231.1    59.7     58.59 / 0.50 / 0.53
-W workload, run state only       243.9    60.2     not split
-N case, whole run                121.7    32.6     31.77 / 0.25 / 0.53
-N case, from the switch to N     120.3    30.4     not split
+W workload, whole run            226.3    56.4     55.46 / 0.51 / 0.46
+W workload, run state only       238.9    57.0     56.04 / 0.51 / 0.46
+N case, whole run                119.1    30.8     30.08 / 0.26 / 0.46
+N case, from the switch to N     117.8    28.7     28.03 / 0.26 / 0.46
 ===============================  =======  =======  ===============================
 
 Leakage is 0.04 mW; the 13 SRAM macros take 0.4 mW in W. The core tree's figure
@@ -494,7 +494,7 @@ Density
 
 The block holds no metal or active density fill, and leaves it to the chip's fill
 step. The kit's density rules were run once on the release GDS without fill (``make
-density``, run route_10). Every maximum-density rule passes in the block. The minimum
+density``, run route_10, release 1.4; not run on run route_11). Every maximum-density rule passes in the block. The minimum
 rules that the chip's fill must meet, by layer:
 
 ==========  ==========  =========  =========  ==============================
@@ -582,27 +582,25 @@ Chains
 ~~~~~~
 
 The eight chains hold 29,878 scan flops, stitched by location. Their lengths are
-those of the stitch report of run route_8 (the same as run route_6's, since the
-clock tree stage comes after the stitch), with the ECO's flop added to chain 7 (run
-eco_11), which a trace of the netlist from each ``scan_out`` back to its ``scan_in``
-(tests/scan_chains.py) confirms:
+those of the stitch report of run route_11, which a trace of the netlist from each
+``scan_out`` back to its ``scan_in`` (tests/scan_chains.py) confirms:
 
 ======  ======  ===================================================
 chain   length  trees, in shift order
 ======  ======  ===================================================
 0       3735    sample, lockup latch ``scan_lockup_0``, core
-1 to 4  3735    core
-5, 6    3734    core
-7       3735    core, lockup latch ``scan_lockup_1``, fabric
+1 to 5  3735    core
+6       3734    core
+7       3734    core, lockup latch ``scan_lockup_1``, fabric
 ======  ======  ===================================================
 
 Each lockup latch (``sg13g2_dllrq_1``) is open while the launching tree's clock is low
 and holds the bit for half a cycle where the chain passes to the next tree.
 ``scan_lockup_0`` stands beside the last sample-tree flop of chain 0 and
-``scan_lockup_1`` beside the last core-tree flop of chain 7, in run route_8 at (49.0,
-2018.5) um and (820.3, 2128.1) um. Every chain ends on a flop with a reset, chain 7 on
-``u_ahb_slave.u_irq_sync.stage2``. The 3,086 clock gates (the 378 of the RTL and
-the 2,708 copies of the core tree's) pass the clock while
+``scan_lockup_1`` beside the last core-tree flop of chain 7, in run route_11 at
+(60.5, 2022.3) um and (819.8, 2124.4) um. Every chain ends on a flop with a reset,
+chain 7 on ``u_ahb_slave.irq``. The 3,129 clock gates (the 378 of the RTL and the
+2,751 copies of the core tree's) pass the clock while
 ``scan_en`` is high.
 
 Tester timing
@@ -650,25 +648,25 @@ windows above are widened by that spread (inputs 5.0 to 12.0 ns, outputs at most
 
 The layout flow's own constraints carry the scan clock through all three trees with
 ``scan_en`` free, so its hold repair has covered the capture paths between registers
-and macros in every run. Run route_10 passed sign-off's ``capture`` and ``shift``
+and macros in every run. Run route_11 passed sign-off's ``capture`` and ``shift``
 modes at every corner. By class of path in ``capture``, from ``make capture-paths``
-with the views' slow and fast SPEF (runs/route_10.rst):
+with the views' slow and fast SPEF (run route_11):
 
 ====================================  ============  ==========  ==========
 class                                 endpoints     setup,      hold,
                                                     slow (ns)   fast (ns)
 ====================================  ============  ==========  ==========
-FIFO words, sample to core            129           +35.162     +0.311
-FIFO pointers, both ways              8             +36.366     +0.224
-register handshake, both ways         45            +36.156     +0.243
-read data, core to fabric             32            +36.583     +0.374
-overflow and interrupt levels         2             +36.526     +0.280
-SRAM reads                            352           +31.313     +1.804
-into the SRAMs                        689           +23.479     +0.147
-``scan_en`` to scan enables           32,963        +14.385     +5.220
-functional inputs                     217           +23.479     +5.082
-functional outputs                    35            +27.403     +5.018
-any other                             (the rest)    +16.415     +0.067
+FIFO words, sample to core            129           +35.446     +0.554
+FIFO pointers, both ways              8             +36.271     +0.193
+register handshake, both ways         45            +35.676     +0.199
+read data, core to fabric             32            +36.644     +0.296
+overflow and interrupt levels         2             +36.129     +0.276
+SRAM reads                            352           +31.296     +1.788
+into the SRAMs                        689           +24.037     +0.156
+``scan_en`` to scan enables           33,007        +14.413     +5.231
+functional inputs                     217           +24.037     +5.093
+functional outputs                    35            +27.348     +4.998
+any other                             (the rest)    +16.475     +0.058
 ====================================  ============  ==========  ==========
 
 What pattern generation must still mask, and why:

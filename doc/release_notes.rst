@@ -2,7 +2,50 @@ Release notes
 =============
 
 Each release of Dunajec-BF is one commit, signed off by one run whose record is in
-runs/. The newest release comes first.
+runs/, except release 1.5, which was not signed off. The newest release comes first.
+
+Release 1.6
+-----------
+
+Release 1.6 is revision 0x02 of the block with four RTL defects mended, laid out anew
+by the release flow (run route_11, runs/route_11.rst). It replaces release 1.5, whose
+ECO was never signed off. The RTL, model and four-state bench carry revision 0x02 in
+their sources, and only the frozen top-level bench keeps a patch
+(tb/dunajec_bf_tb.patch). Changes from release 1.5:
+
+- A Stop, a rate switch or a FIFO reset that meets the seek state's read of a run's
+  first epoch word no longer gives a strobe with no fault. Before, the loads that the
+  strobe's pass armed applied in the next run.
+- A pass takes the pending update bits when ``LOAD_AT`` is 0 or at or before the
+  strobe after its own, within half the 32-bit range, so a ``LOAD_AT`` that has passed
+  never holds a bit for ever. The interface's ``LOAD_AT`` row and Beam update sequence
+  give the rule, and ``LOAD_EPOCH`` tells where the load applied.
+- The AHB slave takes the core reset through a two-flop synchronizer on ``clk_fab``,
+  and the register bank's read data has no reset. An access that ends by the third
+  or fourth fabric edge after ``rst_core_n`` falls completes (a read with the value
+  read before the reset), and every later one ends with the two-cycle ERROR.
+  ``rst_core_n`` must be held low for at least three ``clk_fab`` edges.
+- The lag correlator's latency checks judge only history from after a core reset.
+- The documents give nine rules that they had left open: ``MAP_SAT`` and ``MAP_VALID``
+  after a release, the reset values of ``MAP_VALID`` and ``LOAD_EPOCH``, the first
+  strobe of a run, when an ``NH_SEL`` change acts, when ``PASS_BUSY`` rises, a fault's
+  flag against the end of the run, the bounds of the map pass and of a flush, the
+  reference of the phase wander, and leaving scan test with all three resets held.
+- The floorplan keeps the outline fixed at RTL freeze and places every pin where
+  views/pin_order.csv has it, so the abstract's outline and pins are release 1.4's;
+  only the pins' antenna areas changed.
+- The bench's ``ahb`` run ends with the tests of the four mends; ``make
+  ahb-reset-test`` and the changed ``make clock-reset-test`` test the reset paths.
+  The ECO's make targets left the build and CI, and run at commit 17e1e93.
+
+``make signoff SIGNOFF_FLAGS="--record -j 8"`` from a clean clone of commit 3dcc115,
+with build/ empty, ended **SIGNOFF PASS**: 30 checks passed, equiv among them, with
+the kit's extra DRC rules. Setup slack at the slow corner is +0.348 ns (wide), hold
++0.058 ns at the fast corner, ``core_n`` insertion 2.925 ns, and the W workload takes
+226.3 mW (clock 56.4 mW), with N's clock at 0.504 of W's over the windows. Two own
+checks that followed failed on the new netlist (the routed check on a bounded reset
+endpoint, and the gate copies' bad case) and were mended without a change to the
+layout. ``make release`` was not run.
 
 Release 1.5
 -----------
