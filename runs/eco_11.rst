@@ -272,7 +272,7 @@ What failed or went unchecked
 - ``make release`` and ``make density`` were not run on the ECO's database (density
   and the release bars: run eco_12).
 - The mode-switch build took about 43 minutes, so CI, which runs it, takes longer than
-  the 40 minutes aimed at; CI's time on the ECO was not measured here (run eco_12:
+  the 30 minutes aimed at; CI's time on the ECO was not measured here (run eco_12:
   4,236 s on commit ebf797f, 39 minutes once the build compiles without
   optimization).
 - The bound of ``irq`` from the ``rst_smp_n`` pin rests on a derivation, and the

@@ -173,8 +173,20 @@ the others have 4 to 6, and the latest sink sits behind a buffer below its clock
 gate copy. A layout of the same RTL with the pins placed anew (before the floorplan
 kept them) gave 2.768 ns, so the tree's spread across layouts is some 160 ps.
 
+CI
+--
+
+``.ci/run`` from a clean clone of commit 8dbbd75 (the checks' mends included), an
+empty HOME, alone on the machine: ``25 passed, 0 failed`` in 33 minutes 14 seconds,
+with run route_11's final DEF (28b32753...) rebuilt byte for byte. The longest steps
+were the mode-switch run (681 s, nearly 10 minutes of it the build), sign-off's
+function checks (661 s) and the flow (372 s). CI had taken 31 minutes 37 seconds on
+release 1.5 (run eco_14), with the ECO's steps, which release 1.6 no longer runs.
+
 What failed or went unchecked
 -----------------------------
+
+- CI took 33 minutes 14 seconds, over its aim of 30 minutes.
 
 - ``core_n`` insertion (2.925 ns) is within the 3.0 ns limit but over the 2.85 ns of
   the specification's budget by stage, and over the 2.90 ns that release 1.4's

@@ -40,3 +40,4 @@ ci_14,.ci/run from a clean clone (27 passed; 0 failed; 31 min 37 s; ECO final DE
 trial_11a,flow of the mended RTL with the die sized from the netlist (2582.40 x 2162.16 um; the pin placer moved the pins; routed slack positive in four modes),,,,,0,,31a21d7
 trial_11b,flow with the outline fixed at RTL freeze and the pins left to the placer (AHB-Lite pins reordered on the north edge; core_n 2.768 ns),,,,,0,,081388c
 route_11,detailed route and sign-off in four modes with the extra DRC rules (release 1.6: revision 0x02 and four RTL mends; outline and pins of release 1.4; SIGNOFF PASS; own checks 12 passed 2 failed and mended after),0.348,0.000,0.058,,0,2863653,3dcc115
+ci_16,.ci/run from a clean clone (25 passed; 0 failed; 33 min 14 s; route_11's final DEF 28b32753 rebuilt byte for byte),,,,,,,8dbbd75

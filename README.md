@@ -11,69 +11,67 @@ corner (1.08 V, 125 C) in the modes `wide` (L5), `narrow` (C/A), and `shift` and
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed database of run route_10 (runs/route_10.rst), release 1.4,
-which the ECO of release 1.5 (run eco_11) changed only in 13 cells and 44 nets of the
-register bank: Metal4 and Metal5 over the cells, with the dump store and map
-accumulation macros along the south-east edge, the readout macros in the north-east
-and the beam model macro in the north-west. doc/eco_cells.png shows the ECO's cells
-and the nets whose pins changed (`make eco-picture`), doc/clock_tree.png the core
-clock's wires with the distribution from the scan mux to the 16 taps (`make
-tree-picture`), and doc/placed.png and doc/placed_units.png the placement.
+The picture is the routed database of run route_11 (runs/route_11.rst), release 1.6:
+Metal4 and Metal5 over the cells, with the dump store and map accumulation macros
+along the south-east edge, the readout macros in the north-east and the beam model
+macro in the north-west. doc/clock_tree.png shows the core clock's wires with the
+distribution from the scan mux to the 16 taps (`make tree-picture`), and
+doc/placed.png and doc/placed_units.png the placement.
 
-The current release is 1.5, revision 0x02 of the block, which adds the stream-fault
-interrupt `CTRL.FAULT_IRQ_EN` by an ECO on release 1.4's routed database. It is not
-signed off (below); release 1.4, commit cdf7772, is the last release that is. The
-release notes of 1.0 to 1.5 are in doc/release_notes.rst.
+The current release is 1.6, revision 0x02 of the block (the stream-fault interrupt
+`CTRL.FAULT_IRQ_EN`) with four RTL defects mended, laid out anew by the release flow
+in the outline and with the pins of the earlier releases. Sign-off ended SIGNOFF PASS
+on run route_11's database. Two of the project's own checks that follow it failed
+there on faults of their own and were mended without a change to the layout (below).
+Release 1.5, the ECO of revision 0x02 on release 1.4's routed database, was never
+signed off and is replaced by 1.6. The release notes of 1.0 to 1.6 are in
+doc/release_notes.rst.
 
 ## Targets and results
 
-Figures are from run eco_11 (runs/eco_11.rst), release 1.5: `make signoff` from a
-clean clone of commit 2a06e43, which rebuilt release 1.4's layout (run route_10's
-final DEF byte for byte), applied the ECO, synthesized the patched RTL, and ran the
-whole sign-off with the ECO's configuration and the kit's extra DRC rules on the
-ECO's DEF and GDS, then the project's own checks on the same database. Timing is
-sign-off's, extracted at each corner, with 5% OCV. Sign-off ended SIGNOFF FAIL on one
-check (equiv, below); every other check passed. Run eco_14 (runs/eco_14.rst) repeated
-that from a clean clone of commit 80db83d, with the equiv miss in signoff/pending:
-SIGNOFF OPEN, 30 checks passed and equiv open, the same sign-off figures byte for
-byte, own checks 15 passed and 0 failed; its release bars
-(`make release`) passed 31 checks, the record among them, and failed on equiv alone. The further equivalence attempts and
-the density rules on the ECO's GDS and the release bars are run eco_12's
-(runs/eco_12.rst), on the same database, in the working tree at commits 74447b6 to
-a641fe2; the probe of which part of the change makes synthesis build the products
-anew is run eco_13's (runs/eco_13.rst, commit 6cdf38a); CI's time is from a clean
-clone of commit 80db83d (run eco_14).
+Figures are from run route_11 (runs/route_11.rst): `make signoff
+SIGNOFF_FLAGS="--record -j 8"` from a clean clone of commit 3dcc115, build/ empty,
+which built the layout from synthesis to GDS, the hand-off views, and ran the whole
+sign-off with the kit's extra DRC rules, then the project's own checks on the same
+database. Timing is sign-off's, extracted at each corner, with 5% OCV. Sign-off ended
+SIGNOFF PASS: 30 checks passed, the kit's extra DRC rules among them (862 rules), and
+frozen, levels, faults and record had nothing to judge; it took 101 minutes. Of the
+own checks that followed, 12 passed and 2 failed: the routed check on an endpoint that
+a reset bound covers and the gate copies' bad case, which found no AND-enabled gate in
+the new netlist. Both checks were mended without a change to the layout (commits
+225f084 and c36151e) and pass on the same database. Clock insertion, the power windows
+and the pictures come from the same final DEF (sha256 28b32753...) built in the
+working tree at commit 3dcc115; CI's time is from a clean clone of commit 8dbbd75 (run
+route_11).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| release 1.5 (ECO) aims | 0 cells moved, at most 100 added, at most 1% of nets rerouted; `core_n` at most 2.85 ns; W workload at most 240 mW and 66 mW of clock; N's clock power at most 0.52 of W's over the windows | 0 moved, 13 added, 44 of 123,216 nets (0.036%); 2.811 ns; 231.1 mW, clock 59.7 mW; 0.505 | sign-off frozen and goals, `make clock-insertion`, `make power-wide-window`, `make power-narrow-window` |
-| equivalence, routed netlist to RTL | proved | the ECO's netlist proved equal to the patched RTL by the project's proof; sign-off's rtl check passes; sign-off's equiv check leaves 258 product registers undecided against the synthesis of the patched RTL, and 256 against one that follows the release's operator choices (pending, `tool:`) | `make eco-equiv`, sign-off rtl and equiv, `make eco-equiv-like` |
-| core clock, slow corner | 6.109 ns (163.68 MHz) | setup slack +0.170 (wide), +1.449 (narrow), +0.260 (shift), +14.355 (capture) ns; no negative slack at any corner | sign-off slack |
-| hold, every corner | no violation | +0.067 ns worst (fast corner) | sign-off slack |
+| equivalence, routed netlist to RTL | proved | proved: sign-off's equiv and rtl checks pass, and so does the project's own proof (`make equiv`, in CI) | sign-off equiv and rtl, `make ci` |
+| core clock, slow corner | 6.109 ns (163.68 MHz) | setup slack +0.348 (wide), +1.511 (narrow), +0.810 (shift), +14.393 (capture) ns; no negative slack at any corner | sign-off slack |
+| hold, every corner | no violation | +0.058 ns worst (fast corner) | sign-off slack |
 | throughput | 4 core cycles a word | 4 | bench workload run |
 | lag updates a word | 256 | 256 | bench workload run |
 | FIFO output to accumulator | at most 10 core cycles, both rates | 6, 7, 8 and 9 cycles for a unit's beams 0 to 3, the last term taken at the tenth edge | assertions in the lag correlator, in every bench run |
-| core insertion, W and N | 3.0 ns, skew 0.6 ns | W 2.260 ns, N 2.811 ns (189 ps to spare), skew 0.264 ns (slow corner, its maximum RC, 5% late derate) | `make clock-insertion` |
-| robustness of the core tree (release 1.4) | `core_n` at most 2.90 ns on two other netlists, same flow | 2.829 ns on trial 9a's netlist, 2.807 ns with 64 spare flops and gates; spread of the three 22 ps (skews 0.332 and 0.229 ns) | `make robustness` |
-| sample and fabric insertion | 2.7 ns, skew 0.5 ns | 1.486 / 1.145 ns, skew 0.037 / 0.152 ns | `make clock-insertion` |
+| core insertion, W and N | 3.0 ns, skew 0.6 ns | W 2.377 ns, N 2.925 ns (75 ps to spare), skew 0.335 ns (slow corner, its maximum RC, 5% late derate) | `make clock-insertion` |
+| sample and fabric insertion | 2.7 ns, skew 0.5 ns | 1.479 / 1.261 ns, skew 0.044 / 0.189 ns | `make clock-insertion` |
 | clock uncertainty, setup / hold | core_w 0.183 / 0.05, core_n 0.367 / 0.05, sample 0.733 (W) and 1.466 (N) / 0.05, fabric 0.3 / 0.05, scan 1.2 / 0.05 ns | as specified in every mode | sign-off sdc |
 | sample bus budget | data changes 2 to 11 ns (W), 2 to 22 ns (N) after `clk_smp` at the pin | as specified, met at every corner | sign-off sdc and slack |
-| AHB-Lite and irq budget | 4.5 ns in, 4.0 ns out, against the mean fabric arrival | as specified, met; port registers within 0.038 ns of the mean | sign-off sdc, slack and clocks |
+| AHB-Lite and irq budget | 4.5 ns in, 4.0 ns out, against the mean fabric arrival | as specified, met; port registers within 0.097 ns (fabric) and 0.017 ns (sample) of the mean | sign-off sdc, slack and clocks |
 | scan pins | tester drives 8 to 12 ns after the `clk_scan` edge, strobes at 34 ns | met in `shift` and `capture` at every corner, with the windows widened by the tree's spread | sign-off sdc and slack |
-| capture cycle (`capture`) | 40 ns, setup uncertainty 1.2 ns, hold 0.05 ns; `scan_en` and the functional ports in the tester's window; paths between trees and SRAM reads in one cycle | met at every corner: setup +14.355 ns (slow), hold +0.067 ns (fast); no class of path misses | sign-off slack, `make capture-paths` |
-| pin sides | sample bus west, AHB-Lite and irq north, scan south, clocks and resets at the south-west corner | 131 pins west, 98 north, 21 south, none east; clock pins 73 to 94 um from the corner | `make check-floorplan`, views/pin_order.csv |
+| capture cycle (`capture`) | 40 ns, setup uncertainty 1.2 ns, hold 0.05 ns; `scan_en` and the functional ports in the tester's window; paths between trees and SRAM reads in one cycle | met at every corner: setup +14.393 ns (slow), hold +0.058 ns (fast) | sign-off slack |
+| pin sides | sample bus west, AHB-Lite and irq north, scan south, clocks and resets at the south-west corner | 131 pins west, 98 north, 21 south, none east, each where release 1.4 placed it; clock pins 73 to 94 um from the corner | `make check-floorplan`, views/pin_order.csv |
 | routing layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal wire above Metal5, no supply above TopMetal1, supply pins on TopMetal1 | sign-off routing and grid |
-| outline | fixed at RTL freeze, die at most 5,663,000 um2 | 2600.64 x 2177.28 um, 5,662,321 um2 (core 2540.16 x 2116.80 um) | sign-off goals |
-| mode switches | 16 at random phase, no phase under half a W period, correct dumps | four seeds pass on the ECO's netlist: shortest phase 3.054 ns, 17 dump maps each | `make mode-switch` |
-| scan | eight chains within one flop, entered with `clk_core` stopped | 3,735 (six chains, the ECO's flop in chain 7) and 3,734 flops, two lockup latches, every chain shifts with the tester's timing | `make scan-shift` |
-| four-state reset | no control output unknown after reset | none, on the patched RTL and on the ECO's netlist (from commit b401f73, whose bench reads version 0x02) | `make reset-xcheck` |
-| static IR drop | 3% a rail | 0.081% (VSS; VDD 0.071%), fed over all TopMetal1 pins | sign-off ir |
-| DRC (main and extra rules), LVS, antennas, routing | clean | clean, 0 router violations | sign-off |
-| density | maximum rules met in the block; minimum rules left to the chip's fill | on the ECO's GDS, as on release 1.4's: every maximum-density rule passes; Metal1 to TopMetal2 under their minimums without fill | `make density` (runs eco_12 and route_10) |
-| size | about 110,000 cells | 90,878 synthesized from the patched RTL, 125,636 placed and routed (release 1.4's 125,623 and the ECO's 13; 2,708 copies of clock gates) | sign-off size and placement |
-| coverage | 90% of lines and branches | 99.5% / 99.0% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30 (90%), control 100% on the patched RTL, one of them in the new logic; the three survivors, none in the new logic, fail unit tests | sign-off mutants, `make mutant-answers` |
-| power | N halves clock power (N's at most 0.52 of W's over the windows) | W workload 231.1 mW (clock 59.7 mW), 243.9 mW over its run state (clock 60.2 mW); N from the switch 120.3 mW (clock 30.4 mW, 0.505 of W's); whole N case 121.7 mW (clock 32.6 mW) on run route_10, not run again | sign-off power, `make power-narrow`, `make power-wide-window`, `make power-narrow-window` (runs/power_narrow.rst) |
+| outline | fixed at RTL freeze, die at most 5,663,000 um2 | 2600.64 x 2177.28 um, 5,662,321 um2 (core 2540.16 x 2116.80 um), starting at 61.2% | sign-off goals |
+| mode switches | 16 at random phase, no phase under half a W period, correct dumps | four seeds pass on the routed netlist: shortest phase 3.054 ns, 17 dump maps each | `make mode-switch` |
+| scan | eight chains within one flop, entered with `clk_core` stopped | 3,735 (six chains) and 3,734 flops, two lockup latches, every chain shifts with the tester's timing | `make scan-shift` |
+| four-state reset | no control output unknown after reset | none, on the RTL and on the routed netlist | `make reset-xcheck` |
+| static IR drop | 3% a rail | 0.052% (VDD; VSS 0.047%), fed over all TopMetal1 pins | sign-off ir |
+| DRC (main and extra rules), LVS, antennas, routing | clean | clean: 862 DRC rules with no marker, LVS, antennas and routing clean, 0 router violations | sign-off |
+| density | maximum rules met in the block; minimum rules left to the chip's fill | not run on run route_11 (release 1.4's GDS: every maximum rule passes, Metal1 to TopMetal2 under their minimums without fill) | `make density` (run route_10) |
+| size | about 110,000 cells | 85,884 synthesized (83,297 logic cells, 29,899 registers), 121,700 placed and routed (2,751 copies of clock gates) | sign-off size and placement |
+| coverage | 90% of lines and branches | 99.7% / 99.2% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30 (90%), control 100%; the three survivors, as in release 1.5, fail unit tests | sign-off mutants, `make mutant-answers` |
+| power | N halves clock power (N's at most 0.52 of W's over the windows) | W workload 226.3 mW (clock 56.4 mW), 238.9 mW over its run state (clock 57.0 mW); N from the switch 117.8 mW (clock 28.7 mW, 0.504 of W's); whole N case 119.1 mW (clock 30.8 mW) | sign-off power, `make power-wide-window`, `make power-narrow-window`, `make clock-power-split` |
 
 ## What is closed and what is open
 
@@ -81,90 +79,78 @@ Closed:
 
 - The specification (doc/plan.rst), interface (doc/interface.rst), review table
   (doc/design_review.rst) and integration notes (doc/integration.rst), for revision
-  0x02.
-- The bit-exact reference model (model/, revision 0x01, and its patch for 0x02) and
-  the bench cases it writes (tests/cases/).
-- The RTL at full size (`BEAMS` = 8), frozen at commit 0d64149, and the
-  self-checking testbench: twelve runs pass on the patched RTL with the patched
-  bench, whose `ahb` run also holds the fault interrupt tests, with coverage and
-  mutants as above. Each surviving mutant is caught by a unit test
-  (`make mutant-answers`); none lies in the new logic.
+  0x02 with the four mends of release 1.6.
+- The bit-exact reference model (model/) and the bench cases it writes
+  (tests/cases/, for ID version 0x01, which the bench reads as the current one).
+- The RTL at full size (`BEAMS` = 8) and the self-checking testbench: the frozen bench
+  with its patch (tb/dunajec_bf_tb.patch) passes its twelve runs, whose `ahb` run also
+  holds the fault interrupt tests and the tests of the four mends, with coverage and
+  mutants as above. Each mend has a test that fails on the RTL before it
+  (runs/route_11.rst). Each surviving mutant is caught by a unit test (`make
+  mutant-answers`).
 - The flow from synthesis through floorplan, scan, placement, clock trees, routing
-  and GDS, rebuilt from a clean checkout to run route_10's final DEF byte for byte,
-  and the ECO on it (runs eco_11 and eco_14), with the hand-off views of the ECO's
-  database. A clean clone of release 1.4's commit cdf7772 still builds its own final
-  DEF byte for byte (run eco_14).
-- The ECO's own targets: 0 cells moved, 13 cells added (at most 100), 44 nets
-  rerouted (at most 1,232), setup and hold met in four modes at every corner,
-  `core_n` at 2.811 ns, W power and clock power and N's clock power ratio within
-  their aims.
-- The project's own checks on the ECO's database: floorplan and scan targets, scan
-  shift through all eight chains, four-state reset runs of the patched RTL and the
-  ECO's netlist, the mode-switch simulation, the memory scramble run, the views'
-  read-back, the proof of the ECO's netlist against the patched RTL (`make
-  eco-equiv`, in CI) and its failure against the release RTL at the patched points
-  (`make eco-equiv-unpatched`).
-- CI within the 40 minutes aimed at: `.ci/run` from a clean clone of commit 80db83d
-  passed in 31 minutes 37 seconds (27 passed, 0 failed; run eco_14), and rebuilt the
-  ECO's final DEF and run route_10's byte for byte; the mode-switch build of the
-  ECO's netlist, compiled without optimization since run eco_12, takes about 10
-  minutes of it.
+  and GDS, rebuilt from a clean checkout to run route_11's final DEF byte for byte,
+  with the hand-off views; the outline and pins of release 1.4 are kept.
+- Sign-off of run route_11: SIGNOFF PASS from a clean clone, in four modes at every
+  corner with the kit's extra DRC rules; equivalence is proved by sign-off's equiv
+  check, whose miss had kept release 1.5 from sign-off.
+- The project's own checks on run route_11's database: floorplan and scan targets,
+  scan shift through all eight chains, four-state reset runs of the RTL and the
+  routed netlist, the mode-switch simulation, the memory scramble run and the views'
+  read-back; the routed check and the gate copies' bad case passed after their
+  mends, in CI.
 - Clock insertion and skew of every clock within their limits at the slow corner
   (`make clock-insertion`).
+- CI: `.ci/run` from a clean clone of commit 8dbbd75 passed 25 checks and failed none,
+  and rebuilt run route_11's final DEF byte for byte.
 - The capture cycle of scan test in its own mode (release 1.3), the core clock
-  distribution (release 1.4), clock power (release 1.2), the kit's extra DRC rules
-  and its maximum-density rules on the GDS without fill.
-- RTL freeze.
+  distribution (release 1.4), clock power (release 1.2) and the kit's extra DRC
+  rules.
 
 Open, or not checked:
 
-- Release 1.5 is not signed off. Sign-off's equiv check leaves 258 product registers
-  of the beam units undecided between the ECO's netlist, which keeps release 1.4's
-  synthesized multipliers, and the synthesis of the patched RTL, which built them in
-  another structure; it stands in signoff/pending as a `tool:` row. Three syntheses
-  of the patched RTL were tried (run eco_12): as the release (258 undecided), following
-  the release's operator choices (256), and that with made-up names by content (256);
-  synthesis builds the 64 element products anew in each. Run eco_13 found the cause in
-  the CTRL bit 6 read-back, not in the added register: built the same way, copies with
-  the register and the fault term but no read-back keep every operator as the release
-  built it, while each change of the register bank's read case by a signal or a row
-  that was tried (four spellings of the read-back among them) gave products new keys;
-  how synthesis makes the keys is not documented. Against
-  a copy whose only change is the version constant, whose products synthesis built as
-  the release did, the check decides every product in 136 s (`make eco-equiv-probe`).
-  The project's own proof (`make eco-equiv`) proves the ECO's netlist equal to the
-  patched RTL in full, and sign-off's rtl check passes. Every other check of run
-  eco_11 passed. `make release` on the same database (run eco_12) passed every bar,
-  the record included, but equiv. Run eco_14, from a clean clone of commit 80db83d,
-  gave SIGNOFF OPEN with equiv the one open check and the release bars failing on it
-  alone.
-- The proof against the release RTL shows the failing points at `irq` (the new
-  register) and at the ID version bits; bit 6 of CTRL is not reached by it, since
-  the proof stops at the ID bits first whatever inputs are held. Sign-off's equiv
-  check of the ECO's netlist against the version-only copy does reach it: the only
-  points that it leaves unproved are `irq_level`, `read_data[6]` and the new
-  register (`make eco-equiv-probe`, run eco_12).
-- The ECO's router moved a few segments of six nets that the patch does not touch,
-  next to the new cells, one of them a local clock leaf (runs/eco_11.rst).
+- CI misses its aim of 30 minutes: `.ci/run` from a clean clone of commit 8dbbd75,
+  alone on the machine, took 33 minutes 14 seconds. The mode-switch run takes 681 s of
+  it, nearly 10 minutes of which is the build of the routed netlist with the bench,
+  sign-off's function checks 661 s and the flow 372 s.
+- `core_n` insertion is 2.925 ns, within the 3.0 ns limit but over the 2.85 ns that
+  the specification's budget by stage gives, and over the 2.90 ns that release 1.4's
+  robustness builds aimed at for another netlist. The latest sinks sit 6 and 7 cells
+  below tap (0, 2), where the other taps have 4 to 6 (`make clock-levels`). A build
+  of the same RTL whose pins the placer had set anew gave 2.768 ns, so the spread
+  across netlists and placements is some 160 ps, not the 22 ps of release 1.4's
+  three builds.
+- The interface now asks that `rst_core_n` be held low for at least three `clk_fab`
+  edges, so that the AHB slave sees every core reset. A shorter pulse can pass the
+  slave's synchronizer unseen while the core resets, and a request still raised could
+  then be carried out after the release.
+- A zero-delay simulation cannot show a register of the AHB slave split between two
+  states by a late clear. The unit test of the mend shows only the read that ended
+  OKAY with a cleared value before it, and drives the register bank's reset directly,
+  without the core clock's restart through the muxes.
+- The stop test hits the window of the seek state's read by timing: it did on every
+  seed tried, but three sweeps in place of four would have missed it on seed 10.
+- The mends of the seek state and of `LOAD_AT` were tested at `BEAMS` = 8 only, since
+  the bench builds the block at its default size.
+- The lag correlator's four beam checks take the seven-edge window of beam 3, so
+  after a reset beams 0 to 2 are judged one to three edges later than they could be.
+  A two-state random start of the RTL could trip the memory wrappers' capture check
+  in the first two edges, which their lack of a reset leaves open.
+- In test mode the AHB slave's copy of `rst_core_n` follows the pin two `clk_scan`
+  edges late, with no bypass, so patterns cannot drive it low at once.
+- Density was not checked on run route_11's GDS, and no fill is inserted: Metal1 to
+  Metal5, TopMetal1 and TopMetal2 were under the kit's minimum densities on release
+  1.4's GDS, which the chip's fill must bring up (doc/integration.rst). The block's
+  timing with fill was not checked.
 - The frozen bench's check "irq high with CTRL.IRQ_EN clear" has a same-edge race when
   a CTRL write sets `IRQ_EN` with a map ready: at the specified period it does not
-  fire in any run (closest 0.27 ns), but at core periods of 6.0 and 6.2 ns the `ahb`
-  run fails on it. The patched bench keeps that check as it is.
+  fire in any run, but at core periods of 6.0 and 6.2 ns the `ahb` run fails on it
+  (run eco_11). The patched bench keeps that check as it is.
 - The bound of `irq` from the `rst_smp_n` pin rests on a derivation; the bench times
   it from the flag's first read.
-- The robustness of the core tree was measured on two netlists at `BEAMS` = 8
-  (release 1.4). The taps, nodes and hub follow the sinks' centroids, so they moved
-  by up to 60 um between those builds; the ECO moved none.
-- The power recovery bounds each buffer's sinks with the placement's parasitics; on
-  run route_10's latest path a leaf that the recovery took to drive 4 takes 0.19 ns
-  where drive 8 took 0.15.
-- Release 1.4 costs setup slack in `wide` and 5.8 mW of clock power in W against
-  release 1.3, for the wider skew (0.264 ns for 0.201) and the distribution.
+- The power recovery bounds each buffer's sinks with the placement's parasitics.
 - `BEAMS` = 12 does not build, since the memory wrappers do not take the 512-word
   macros that it needs (runs/synth_1.rst).
-- No density fill is inserted: Metal1 to Metal5, TopMetal1 and TopMetal2 are under
-  the kit's minimum densities, which the chip's fill must bring up
-  (doc/integration.rst). The block's timing with fill was not checked.
 - Static IR drop is fed over all top-metal supply pins, not from bumps or pads.
 - The hold false path into the rate mux's first synchronizer stages rests on an
   argument and the clock and reset unit test, not on a formal proof
@@ -176,13 +162,16 @@ Open, or not checked:
   simulated, and the fault coverage is not known (doc/integration.rst).
 - The power figures come from zero-delay activity at the typical corner, one seed
   each (runs/power_narrow.rst).
+- The changes of release 1.6 had no design review of their own.
 
 ## RTL freeze
 
-The RTL is frozen at commit 0d64149 ("AHB slave: the reset branch no longer depends
-on the slave's own state"), the last change that a failing test called for (the
-four-state reset run of the routed netlist, runs/scan_shift.rst). No RTL change was
-made after the freeze.
+The RTL was frozen at commit 0d64149 ("AHB slave: the reset branch no longer depends
+on the slave's own state"), the last change that a failing test called for before
+the layout. Release 1.5 left it as it was and carried revision 0x02 as a patch.
+Release 1.6 changes it: revision 0x02 joins the sources (commit d2b09c8), and four
+defects are mended (commits 31f246c, 8297d71, e3c1194 and 3054d07). The outline set
+at the freeze stays.
 
 | figure at the freeze | value | source |
 |---|---|---|
@@ -197,37 +186,36 @@ The test command, which CI runs through `.ci/run`:
 
     make check
 
-`make check` applies the ECO's patches to copies (`make eco-sources`), runs the
-model's self-tests and the patched model's, the clock and reset unit test, the
+`make check` writes the patched bench copy (`make bench-sources`), runs the model's
+self-tests, the clock and reset unit test, the core reset test of the AHB slave, the
 datapath unit bench, the mutant answers, the memory scramble run, `signoff run --only
-lock,design,bench,coverage,mutants` with the ECO's configuration, the flow at full
-size from synthesis through detailed routing and the ECO on its routed database with
-their checks and the proof of the ECO's netlist against the patched RTL, the early
-sign-off on the placed design, and the project's own checks of the ECO's database,
-each with its bad input where it has one. A check whose miss stands in
-signoff/pending is printed as MISS and counts as neither passed nor failed. It prints
-`N passed, N failed` last. Where the system's Python refuses pip, `.ci/run` takes
-numpy and pytest from apt; the presence of the installed tools is checked by
+lock,design,bench,coverage,mutants`, the flow at full size from synthesis through
+detailed routing with its checks and the proof of the routed netlist against the
+RTL, the early sign-off on the placed design, and the project's own checks of the
+routed database, each with its bad input where it has one. A check whose miss stands
+in signoff/pending is printed as MISS and counts as neither passed nor failed. It
+prints `N passed, N failed` last. Where the system's Python refuses pip, `.ci/run`
+takes numpy and pytest from apt; the presence of the installed tools is checked by
 tools/present.sh.
 
-`make signoff` rebuilds release 1.4's layout to GDS, applies the ECO
-(eco/fault_irq.tcl) and synthesizes the patched RTL, builds the views of the ECO's
-database, runs the whole sign-off command with signoff/dunajec_bf_eco.toml, the own
-checks (`scripts/check.sh own`) and the views' bad inputs, and fails if any of them
-does; `SIGNOFF_FLAGS` passes options such as `--record`. `make release` runs
-sign-off's release bars on the same database. `F=build/flow` points the checks,
-views and sign-off at release 1.4's database with signoff/dunajec_bf.toml. Other
-targets: `synth`, `synth-units`, `place`, `route`, `final`, `eco-sources`,
-`eco-layout`, `eco-equiv`, `eco-equiv-unpatched`, `eco-picture`, `eco-equiv-like`
-(with `ECO_LIKE_OPTIONS` for further synthesis options), `eco-like-probe`,
-`eco-equiv-probe`, `eco-equiv-probe-bad`, `eco-like-variants`, `like-variants-bad`,
-`cone-cells-bad`, `eco-base-bad`, `gds`, `views`,
-`views-bad`, `views-update`, `clock-insertion`, `clock-table`, `scan-shift`,
-`reset-xcheck`, `mode-switch`, `memory-scramble`, `mutant-answers`, `picture`,
-`layout-picture`, `unit-picture`, `power-wide`, `power-narrow`, `power-wide-window`,
+`make signoff` builds the layout to GDS and the views, runs the whole sign-off
+command with signoff/dunajec_bf.toml, the own checks (`scripts/check.sh own`) and the
+views' bad inputs, and fails if any of them does; `SIGNOFF_FLAGS` passes options such
+as `--record`. `make release` runs sign-off's release bars on the same database.
+Other targets: `synth`, `synth-units`, `place`, `route`, `final`, `bench-sources`,
+`gds`, `views`, `views-bad`, `views-update`, `clock-insertion`, `clock-table`,
+`scan-shift`, `reset-xcheck`, `mode-switch`, `memory-scramble`, `mutant-answers`,
+`clock-reset-test`, `ahb-reset-test`, `unit-test`, `picture`, `layout-picture`,
+`unit-picture`, `power-wide`, `power-narrow`, `power-wide-window`,
 `power-narrow-window`, `power-compare`, `clock-power-split`, `core-clock-count`,
 `gate-table`, `capture-paths`, `clock-levels`, `robustness`, `tree-picture`,
 `density` and `density-bad`. Stages rerun when the content of their inputs changes.
+
+Release 1.5's ECO, its patches and layout script in eco/, its sign-off
+configurations (signoff/dunajec_bf_eco.toml and the power windows' `_eco` copies)
+and the scripts that only it uses (scripts/like_variants.py, scripts/cone_cells.py,
+scripts/equiv_points.py, scripts/eco_nets.py) stay in the tree outside the build and
+CI. They run at commit 17e1e93, whose Makefile has their targets.
 
 The project needs the machine's `signoff` command, which is its sign-off; only SIGNOFF
 PASS is signed off. The synthesis, place-and-route, simulation and equivalence tools,
@@ -241,8 +229,11 @@ read from `$PDK_ROOT` and the layout platform from `$FLOW_HOME`.
 - doc/design_review.rst: the review table with the test or run that covers each case.
 - doc/integration.rst: notes for chip integration: views, pins, clocks by corner, port
   budgets, supply, layers, sequences and test, and what revision 0x02 changed.
-- doc/release_notes.rst: releases 1.0 to 1.5.
-- eco/: the ECO of revision 0x02, its patches and its layout script.
+- doc/release_notes.rst: releases 1.0 to 1.6.
+- eco/: release 1.5's ECO of revision 0x02, its patches and its layout script, which
+  run at commit 17e1e93.
+- tb/dunajec_bf_tb.patch: the changes to the frozen top-level bench, which make
+  applies to a copy.
 - runs/: each deciding run (runs.csv, and a short record a run), sign-off figures in
   runs/signoff.csv.
 - views/: the committed LEF abstract and pin order, generated by `make views`.
