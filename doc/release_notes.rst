@@ -7,8 +7,9 @@ runs/, except release 1.5, which was not signed off. The newest release comes fi
 Release 1.6
 -----------
 
-Release 1.6 is revision 0x02 of the block with four RTL defects mended, laid out anew
-by the release flow (run route_11, runs/route_11.rst). It replaces release 1.5, whose
+Release 1.6 is commit 6187f01, revision 0x02 of the block with four RTL defects
+mended, laid out anew by the release flow (run route_11, runs/route_11.rst, whose
+sign-off ran on commit 3dcc115's identical layout). It replaces release 1.5, whose
 ECO was never signed off. The RTL, model and four-state bench carry revision 0x02 in
 their sources, and only the frozen top-level bench keeps a patch
 (tb/dunajec_bf_tb.patch). Changes from release 1.5:
